@@ -1,0 +1,200 @@
+Implementation plan of mbf_tile
+===============================
+
+The tile is one flat block in IHP SG13G2 that runs its data path at 140 MHz on ``clk_core``. Samples arrive on ``clk_smp`` (``clk_core``/8, edge-aligned), steering arrives over APB on ``pclk``. Eight single-port 256x64 SRAM banks hold the sample history, one bank for each row of four elements. The behaviour at the ports is given in the interface note (Interface of mbf_tile). This note fixes how it is built: the pipeline, the units, the clocks, the floorplan and the main sizes.
+
+Pipeline
+--------
+
+A sample period is eight core cycles. Edges are counted from the ``clk_smp`` edge E that captures the period, and cycle E+x is the core cycle that follows edge E+x. Every unit below runs on this fixed schedule, so no unit waits for another and no handshake exists inside the data path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Action
+   * - E
+     - ``mbf_sample_capture``
+     - samples, valid and toggle registered on ``clk_smp``
+   * - E+1
+     - ``mbf_sample_transfer``
+     - samples, valid, line start, sample index n (9 bits), line count k and period parity loaded into the core
+   * - E+2
+     - ``mbf_request_pass``
+     - request copy loaded from the pending set at line start, focusing accumulators stepped
+   * - E+2+j
+     - ``mbf_request_pass``
+     - pass register of beam j loaded (tap base, steering, enables, k, valid, parity)
+   * - E+3
+     - ``mbf_request_pass``
+     - reference taps of all 32 elements registered as shared-window starts and addresses
+   * - E+3+j
+     - ``mbf_request_pass``
+     - taps of beam j for the 16 elements of each subaperture registered
+   * - E+4+j
+     - ``mbf_spare_arbiter``
+     - beam j's requests and range misses compared and added to the bank's candidates
+   * - E+9+j
+     - ``mbf_request_pass``
+     - hand-off register of beam j loaded from its pass register
+   * - E+12
+     - ``mbf_spare_arbiter``
+     - grants and per-bank miss counts registered (rows 0 and 2), copied again at E+16 for rows 1 and 3
+   * - F+t
+     - ``mbf_bank``
+     - SRAM clock edge of slot t, with F = E+13 for rows 0 and 2 and F = E+17 for rows 1 and 3
+   * - F+t+1
+     - ``mbf_bank``
+     - read register beside the macro
+   * - F+t+2
+     - ``mbf_bank``
+     - element window register (slots 2 to 5) or spare hold (slots 0, 1, 6)
+   * - E+16+j
+     - ``mbf_lane``
+     - lane copy of beam j loaded from the hand-off register
+   * - E+16+j+i
+     - ``mbf_lane``
+     - tap stage of element i (0 to 7) of beam j
+   * - E+17+j+i
+     - ``mbf_lane``
+     - select stage: pair and quarter taken from the window register or a hold
+   * - E+18+j+i
+     - ``mbf_lane``
+     - interpolate stage: 12-bit term
+   * - E+19+j+i
+     - ``mbf_beam_acc``
+     - term pair of both lanes added in the one-cycle accumulator loop
+   * - E+28+j
+     - ``mbf_output_stage``
+     - beam j of A and B in the output registers
+
+The bank frame has eight slots. Slot t is the SRAM clock edge F+t, and its address and enables are driven in the cycle before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - 0
+     - 1
+     - 2 to 5
+     - 6
+     - 7
+   * - Use
+     - spare
+     - spare
+     - shared read, columns 0 to 3
+     - spare
+     - write
+
+Lane 0 of beam j takes rows 0 and 1 of its subaperture and lane 1 takes rows 2 and 3. Element i of a lane is row 2l + i/4 (l is the lane), column i mod 4, so the lane meets each window register in the cycle after it is loaded for beam 0 and in the seven cycles after that for beams 1 to 7. The window register of an element holds its shared window, the window start, and the element enable of the period.
+
+Sample memory
+~~~~~~~~~~~~~
+
+Window w of column c holds samples 4w + c - 5 to 4w + c at address {c, w mod 64}, with sample 4w + c - 5 in bits 9:0 and bits 63:60 written as zero. In the frame of period n, slot 7 writes the window of column n mod 4 that ends with sample n, at address {n[1:0], n[7:2]}. ``mbf_write_buffer`` keeps the last five samples of each element of its bank to build that word.
+
+Reads in slots 0 to 6 of frame n see windows written up to frame n - 1. For column c the newest complete window ends at the largest sample N_c <= n - 1 with N_c = c mod 4, so N_c lies between n - 4 and n - 1. A pair (m, m + 1) needs m + 1 <= N_c for every column, which gives m <= n - 5 and a shortest tap of 17 quarter samples. The oldest window still present ends at N_c - 252, because the slot 7 write of column n mod 4 replaces it only after the reads. A pair needs m >= N_c - 257 for every column, which gives m >= n - 258 and a longest tap of 1032 quarter samples.
+
+A tap's pair lies in window w = floor((m - c + 5) / 4) at offset (m - c + 5) mod 4. Shared windows and spare reads both use this window. Inside the core, taps are handled as whole delays a = ceil(D / 4) with m = n - a, so that comparisons never wrap. The shared window of an element is kept as its start delay a_L = n - L, and a tap is inside when 0 <= a_L - a <= 4, with the pair at offset a_L - a.
+
+Request pass and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request pass evaluates one beam per cycle, all 16 elements of each subaperture at once, in the order of the grant table. A reference tap unit per element runs in the first cycle. Each bank's arbiter sees its four requests of beam j in one cycle, in column order, and keeps the first two early and the first three late requests with their address, offset, quarter, beam and column. The grants are fixed at E+12 from these five candidates, so the SRAM address of a spare slot is a registered value and the arbiter adds no logic in front of the macro. The number of missed terms of each bank (range misses plus requests beyond the grants) goes to the miss counters at the same edge.
+
+Every piece of steering that a period uses travels with it. The request copy changes only at line start. The pass, hand-off and lane registers of beam j each hold one period of that beam's tap base, steering, enables, k, valid flag and parity, and each loads at a fixed edge after the one before. The lanes therefore use exactly the steering that the request pass used for the same period, whatever the pending set does meanwhile.
+
+Spare holds
+~~~~~~~~~~~
+
+A spare read delivers the requesting beam's two samples and quarter, tagged with beam, column and a valid bit. A hold loaded from slot 0 of period n is still needed by beam 7, column 3 after slot 0 of period n + 1 has read, so every spare slot of every bank has two holds, written by period parity. A lane whose tap is outside the shared window looks for a valid hold of its bank, parity, beam and column. If none exists the term is zero and missed.
+
+Units
+-----
+
+Each module is one file in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``mbf_tile``
+     - all
+     - top level, reset synchronizers, scan ports
+   * - ``mbf_sample_capture``
+     - ``clk_smp``
+     - input registers and capture toggle
+   * - ``mbf_sample_transfer``
+     - ``clk_core``
+     - toggle detection, phase counter, transfer registers, n, k, line start
+   * - ``mbf_apb_regs``
+     - ``pclk``
+     - APB slave, staging registers, ``pclk`` side of both handshakes
+   * - ``mbf_commit_core``
+     - ``clk_core``
+     - capture set, four-cycle check, pending set, acknowledge
+   * - ``mbf_miss_counters``
+     - ``clk_core``
+     - eight saturating counters, phase error, snapshot and its acknowledge
+   * - ``mbf_sample_memory``
+     - ``clk_core``
+     - request pass and the eight banks
+   * - ``mbf_request_pass``
+     - ``clk_core``
+     - request copy, focusing accumulators, pass and hand-off registers, tap units
+   * - ``mbf_tap_gen``
+     - none
+     - tap, legality, whole delay and quarter of one element
+   * - ``mbf_spare_arbiter``
+     - ``clk_core``
+     - candidates, grants and miss count of one bank
+   * - ``mbf_bank``
+     - ``clk_core``
+     - SRAM, frame sequencer, read register, window registers, spare holds
+   * - ``mbf_write_buffer``
+     - ``clk_core``
+     - last five samples of the bank's four elements
+   * - ``mbf_lane``
+     - ``clk_core``
+     - lane copy, tap, select and interpolate stages
+   * - ``mbf_beam_acc``
+     - ``clk_core``
+     - accumulator of one beam and subaperture
+   * - ``mbf_output_stage``
+     - ``clk_core``
+     - output registers
+   * - ``mbf_bank_ram``, ``mbf_clock_gate``, ``mbf_sync``, ``mbf_reset_sync``
+     - any
+     - wrappers of the SRAM, the clock gate cell and the synchronizers
+
+Registers that load on an enable sit behind ``mbf_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Source
+     - Relation
+   * - ``clk_core``
+     - 7.142
+     - chip clock generator
+     - master
+   * - ``clk_smp``
+     - 57.136
+     - clock generator through the ADC bank
+     - ``clk_core``/8, edge-aligned, transfers timed
+   * - ``pclk``
+     - 40
+     - probe controller
+     - asynchronous
+
+In shift mode all three clocks run at 40 ns. The transfer from ``clk_smp`` to ``clk_core`` is an ordinary timed path with a full core period for setup, and hold is checked at the common edge. A reset synchronizer output that is used as data or as a synchronous clear first passes two more flops without reset in its own domain, because its asynchronous assertion would otherwise reach those flops inside their setup window.
+
+Crossings between ``pclk`` and ``clk_core`` carry only levels through two-stage synchronizers and data held stable by them. They are bounded by ``set_max_delay -ignore_clock_latency`` of one destination period with ``set_false_path -hold``.
