@@ -23,32 +23,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_smp", "period_ns": 57.136, "target_ns": 57.136},
-    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 57.136,
+      "target_ns": 57.136
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_smp_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rst_smp_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mbf_tile_tb",
-    "files": ["tb/mbf_tile_tb.sv"],
+    "files": [
+      "tb/mbf_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=steering",
+      "+test=holds",
+      "+test=overload",
+      "+test=range",
+      "+test=enables",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=smp_reset",
+      "+test=apb_reset",
+      "+test=phase"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mbf_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings.mk",
-    "sdc": ["constraints/mbf_tile_func.sdc"]
+    "sdc": [
+      "constraints/mbf_tile_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_beams_per_cycle", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_beams_per_cycle",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

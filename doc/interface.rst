@@ -296,7 +296,7 @@ Each reset alone has the following effect. No port accepts a transfer while the 
   The core pipeline, the miss counters, the snapshot, the pending set and the steering copies of the request pass and the lanes clear. The outputs are zero while the core is in reset. After release the core aligns to ``clk_smp`` (below) and ``beam_valid`` stays low until a new line starts. ``STATUS.CORE_RESET`` is high on ``pclk`` from at most three ``pclk`` edges after assertion until at most five edges after release. APB accesses to core state, and any access waiting on the core, complete with ``pslverr``. A pending commit is lost. The staging registers keep their values.
 
 ``rst_smp_n``
-  The capture registers and the capture toggle clear synchronously on ``clk_smp``, so they change only at ``clk_smp`` edges. The core then sees invalid periods, and the current line ends after the period in flight. Outputs of periods already transferred are delivered normally. After release, capture resumes at a ``clk_smp`` edge and the first valid period starts a new line.
+  The capture registers and the capture toggle clear synchronously on ``clk_smp``, so they change only at ``clk_smp`` edges. The clear takes effect at the third ``clk_smp`` rising edge after ``rst_smp_n`` falls, because the synchronized reset passes two more flops first. The periods captured at the first two edges are delivered normally, and the core sees invalid periods from the third on, which ends the line. After release, capture resumes at a ``clk_smp`` edge and the first valid period starts a new line.
 
 ``presetn``
   The staging registers return to zero and both handshakes return to idle on the ``pclk`` side. A commit whose request drops before the core has kept it is lost, and the core keeps its pending set and the copies in use. Counters and the data path are not affected.

@@ -96,7 +96,7 @@ Window w of column c holds samples 4w + c - 5 to 4w + c at address {c, w mod 64}
 
 Reads in slots 0 to 6 of frame n see windows written up to frame n - 1. For column c the newest complete window ends at the largest sample N_c <= n - 1 with N_c = c mod 4, so N_c lies between n - 4 and n - 1. A pair (m, m + 1) needs m + 1 <= N_c for every column, which gives m <= n - 5 and a shortest tap of 17 quarter samples. The oldest window still present ends at N_c - 252, because the slot 7 write of column n mod 4 replaces it only after the reads. A pair needs m >= N_c - 257 for every column, which gives m >= n - 258 and a longest tap of 1032 quarter samples.
 
-A tap's pair lies in window w = floor((m - c + 5) / 4) at offset (m - c + 5) mod 4. Shared windows and spare reads both use this window. Inside the core, taps are handled as whole delays a = ceil(D / 4) with m = n - a, so that comparisons never wrap. The shared window of an element is kept as its start delay a_L = n - L, and a tap is inside when 0 <= a_L - a <= 4, with the pair at offset a_L - a.
+A tap's pair lies in window w = floor((m - c + 5) / 4) at offset (m - c + 5) mod 4. Shared windows and spare reads both use this window, with one exception at the short end of the range. For a whole delay of 5 in column n mod 4, that window ends with sample n and is only written in slot 7 of the same frame. The bank then forwards its write word into the element's window register, and a spare read of such a pair reads the previous window at offset 4, which holds the same two samples. Inside the core, taps are handled as whole delays a = ceil(D / 4) with m = n - a, so that comparisons never wrap. The shared window of an element is kept as its start delay a_L = n - L, and a tap is inside when 0 <= a_L - a <= 4, with the pair at offset a_L - a.
 
 Request pass and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through it. A second set of cases was found later by reading the plan and the requirements. Every fault below was shown with a failing case, and the plan and the specification were changed for each. The last column names the testbench run (``+test=`` name) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At a line start the request pass had already used the old steering while the lanes used the new one, so the first period of every line read the wrong windows without a miss. Beams 5 to 7 of a line's last period could also see the next line's steering.
+     - serious
+     - Each period carries its line-start flag and the bank frame starts after the request pass. Steering reaches the lanes only through per-beam pass, hand-off and lane registers that move with the period.
+     - ``steer_lines``
+   * - DR-2
+     - A spare read granted in slot 0 for beam 7, column 3 was overwritten by slot 0 of the next period before it was used.
+     - serious
+     - Two tagged holds per spare slot and bank, written by period parity.
+     - ``spare_parity``
+   * - DR-3
+     - The beam outputs were counted as 39 pins instead of 38.
+     - moderate
+     - 38 in the port table.
+     - floorplan check (pin order)
+   * - DR-4
+     - A commit held the staging registers until line start, so a later APB write was lost or tore the copy.
+     - serious
+     - The core copies a commit into its pending set at once and acknowledges. Writes wait only during that short handshake.
+     - ``steer_lines``
+   * - DR-5
+     - Toggle handshakes saw a false change when one side was reset alone.
+     - serious
+     - Four-phase level handshakes, ``rst_core_n`` synchronized into ``pclk``, and a commit kept only if its request is still high four cycles after the copy.
+     - ``apb_reset``, ``core_reset_read``
+   * - DR-6
+     - Releasing ``rst_core_n`` with the capture toggle at 1 faked a phase-0 edge, and an asynchronous ``rst_smp_n`` cut a period at an untimed moment.
+     - serious
+     - The toggle is first loaded without comparing, a free phase counter aligns on the first real change, and the capture registers clear synchronously on ``clk_smp``.
+     - ``core_reset``, ``smp_reset``, ``phase_shift``
+   * - DR-7
+     - One planned SRAM clock lead could not hold at both corners, because buffer delay scales with the corner.
+     - serious
+     - The skew schedule gives the planned lead and latency per corner.
+     - skew schedule script at both corners (routed run)
+   * - DR-8
+     - The ``clk_smp`` alignment at the transfer registers did not fit the allowed skews.
+     - moderate
+     - A dedicated ``clk_core`` branch for the transfer registers and a ``clk_smp`` tree, both built to 0.2 ns, with the ``clk_smp`` mean 0.1 ns later.
+     - clock target script at both corners (routed run)
+   * - DR-9
+     - The plan quoted SRAM clock-to-data and address setup below the Liberty figures.
+     - moderate
+     - The plan quotes 5.46 ns and 0.59 ns from the Liberty.
+     - placed timing report of the SRAM read and address paths
+   * - R2-1
+     - A commit taken just after a line start changed the lanes' steering for the whole line while the reads kept the old one.
+     - serious
+     - The lanes never read the pending set. They take the steering that the request pass used for the same period, through the per-beam registers of DR-1.
+     - ``steer_lines``
+   * - R2-2
+     - The first periods of a line summed samples from before the line, or power-up SRAM contents, with ``beam_valid`` high and no miss.
+     - serious
+     - A tap that reaches before the line start (D > 4k) gives a zero term, requests nothing and is no miss.
+     - ``workload`` (first line after power-up), ``steer_lines``, gate simulation from random memory
+   * - R2-3
+     - ``presetn`` during a commit tore the pending set, which held an earlier acknowledged commit.
+     - serious
+     - The core copies the staging registers into a separate capture set and moves it to the pending set only if the request is still high four cycles later.
+     - ``apb_reset``
+   * - R2-4
+     - The asynchronously asserted output of a reset synchronizer fed ``pready``, ``pslverr`` and the capture clear as data, inside their setup window.
+     - serious
+     - Such an output passes two more flops without reset in its own domain before it is used as data or as a synchronous clear.
+     - ``apb_reset``, ``core_reset_read``, ``smp_reset`` (function); the structure is checked in the netlist by the crossing check
+   * - R2-5
+     - An APB write in the first cycle after ``presetn`` was acknowledged while the register was still in reset.
+     - serious
+     - ``pready`` is low while the internal ``pclk`` reset is active, and an access whose setup phase passed during reset completes afterwards.
+     - ``apb_reset``
+   * - R3-1
+     - A tap outside the legal range was to be clamped to the range and used, which adds a wrong echo to the beam.
+     - moderate
+     - Such a tap gives a zero term and counts as a miss.
+     - ``range_ends``
+   * - R3-2
+     - Comparing a tap with its shared window on 8-bit sample addresses aliases: legal taps can lie up to 253 samples apart, so a pair 256 samples away looked inside.
+     - serious
+     - Comparisons use whole delays relative to the period, which never wrap. Only the SRAM address is taken modulo 256.
+     - ``range_ends``, ``workload``
+   * - R3-3
+     - The arbiter granting and driving the SRAM address in the same cycle put a priority search in front of the macro's address setup.
+     - moderate
+     - The request pass fixes the grants one cycle before slot 0, so every SRAM address comes from a register.
+     - placed timing report of the address paths
+   * - R3-4
+     - A tap of 17 to 20 quarter samples in column n mod 4 named the window that slot 7 writes only later in the same frame, so it read the window from 64 windows earlier.
+     - serious
+     - The bank forwards its write word into the window register for such a shared window, and a spare read of such a pair reads the previous window at offset 4.
+     - ``range``, ``workload``
