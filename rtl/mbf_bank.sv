@@ -1,4 +1,4 @@
-// Sample bank of one row: SRAM frame, element window registers and spare holds.
+// Sample bank of one row: SRAM frame, shared window output and spare holds.
 module mbf_bank #(
   parameter bit LATE_FRAME = 1'b0        // rows 1 and 3, frame starts at E+17 instead of E+13
 ) (
@@ -22,9 +22,10 @@ module mbf_bank #(
   input  logic [2:0][2:0]      grant_beam,
   input  logic                 grant_parity,
 
-  output logic [3:0][59:0]     window_data,
-  output logic [3:0][8:0]      window_start,
-  output logic [3:0]           window_enable,
+  output logic                 window_load,     // window of one column leaves this cycle
+  output logic [59:0]          window_data,
+  output logic [8:0]           window_start,
+  output logic                 window_enable,
 
   output logic [5:0][19:0]     hold_samples,
   output logic [5:0][1:0]      hold_quarter,
@@ -220,50 +221,29 @@ module mbf_bank #(
     end
   end
 
-  // WINDOW REGISTERS
-  // A shared window that starts at a_L = 5 ends with sample n. Slot 7 of this frame writes it only
-  // after the shared reads, so its word is taken from the write buffer, which holds it from F-1.
+  // SHARED WINDOW OUTPUT
+  // Column c leaves in the cycle before F+4+c, straight from the read register. A shared window
+  // that starts at a_L = 5 ends with sample n, which slot 7 of this frame writes only after the
+  // shared reads, so that word is taken from the write buffer, which holds it from F-1.
 
-  logic        forward;
-  logic [59:0] window_word;
+  logic [3:0] window_column;              // one-hot, column leaving this cycle
+  logic       forward;
+
+  assign window_column = frame_slot[7:4];
+  assign window_load   = |window_column;
 
   always_comb begin
-    forward = 1'b0;
-    for (int c = 0; c < 4; c++)
-      forward = forward | (frame_slot[(4+c)%8] & (frame_start[c] == 9'd5));
-  end
-
-  assign window_word = forward ? write_data : read_data;
-
-  for (genvar c = 0; c < 4; c++) begin : g_window
-    logic        window_clk;
-    logic [59:0] data_q;
-    logic [8:0]  start_q;
-    logic        enable_q;
-
-    mbf_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (frame_slot[(4+c)%8]),
-      .test_enable (scan_en),
-      .gated_clk   (window_clk)
-    );
-
-    always_ff @(posedge window_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        data_q   <= '0;
-        start_q  <= '0;
-        enable_q <= 1'b0;
-      end else begin
-        data_q   <= window_word;
-        start_q  <= frame_start[c];
-        enable_q <= frame_enable[c];
-      end
+    forward       = 1'b0;
+    window_start  = '0;
+    window_enable = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      forward       = forward | (window_column[c] & (frame_start[c] == 9'd5));
+      window_start  = window_start | ({9{window_column[c]}} & frame_start[c]);
+      window_enable = window_enable | (window_column[c] & frame_enable[c]);
     end
-
-    assign window_data[c]   = data_q;
-    assign window_start[c]  = start_q;
-    assign window_enable[c] = enable_q;
   end
+
+  assign window_data = forward ? write_data : read_data;
 
   // SPARE HOLDS
   // Hold 2*slot + parity loads two cycles after its slot in every period of that parity, with

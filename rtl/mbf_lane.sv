@@ -17,10 +17,13 @@ module mbf_lane #(
   input  logic                    handoff_valid,
   input  logic                    handoff_parity,
 
-  // WINDOWS OF THE EIGHT ELEMENTS
-  input  logic [7:0][59:0]        window_data,
-  input  logic [7:0][8:0]         window_start,
-  input  logic [7:0]              window_enable,
+  // WINDOW CHAIN
+  input  logic [59:0]             window_data,    // element i at E+17+BEAM+i
+  input  logic [8:0]              window_start,
+  input  logic                    window_enable,
+  output logic [59:0]             chain_data,     // same window, one cycle later
+  output logic [8:0]              chain_start,
+  output logic                    chain_enable,
 
   // SPARE HOLDS OF THE TWO BANKS
   input  logic [1:0][5:0][19:0]   hold_samples,
@@ -102,7 +105,6 @@ module mbf_lane #(
   );
 
   logic [2:0] tap_element;
-  logic [7:0] tap_select;                 // tap_element, one-hot
   logic       tap_active;                 // valid period and beam enabled
   logic       tap_parity;
   logic       tap_out_of_range;
@@ -113,12 +115,10 @@ module mbf_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_element <= '0;
-      tap_select  <= '0;
       tap_active  <= 1'b0;
       tap_parity  <= 1'b0;
     end else begin
       tap_element <= element;
-      tap_select  <= 8'b1 << element;
       tap_active  <= copy_valid && copy_beam_enable;
       tap_parity  <= copy_parity;
     end
@@ -132,36 +132,33 @@ module mbf_lane #(
   end
 
   // SELECT STAGE
-  // The window register of beam 0 is loaded at the edge that starts this
-  // cycle, so the window search avoids a subtractor. The start a_L is compared
-  // with a + o for the five offsets o, which cannot wrap for a legal tap.
-  logic [59:0] window;
-  logic [8:0]  window_first;              // a_L
-  logic        element_enable;
-  logic [4:0]  offset_hit;
+  // The window of element i arrives in this cycle, from the stream for beam 0 and from the lane
+  // of beam j-1 otherwise. The lag a_L - a is taken modulo 512, which is exact for a legal tap.
+  logic [8:0]  lag;
   logic        in_window;
   logic [19:0] window_pair;
 
-  always_comb begin
-    window       = '0;
-    window_first = '0;
-    for (int i = 0; i < 8; i++) begin
-      window       = window | ({60{tap_select[i]}} & window_data[i]);
-      window_first = window_first | ({9{tap_select[i]}} & window_start[i]);
-    end
-  end
-
-  assign element_enable = |(tap_select & window_enable);
+  assign lag       = window_start - tap_delay;
+  assign in_window = lag < 9'd5;
 
   always_comb begin
     window_pair = '0;
-    for (int o = 0; o < 5; o++) begin
-      offset_hit[o] = window_first == tap_delay + 9'(o);
-      window_pair   = window_pair | ({20{offset_hit[o]}} & window[10*o +: 20]);
-    end
+    for (int o = 0; o < 5; o++)
+      if (lag[2:0] == 3'(o))
+        window_pair = window_data[10*o +: 20];
   end
 
-  assign in_window = |offset_hit;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_data   <= '0;
+      chain_start  <= '0;
+      chain_enable <= 1'b0;
+    end else begin
+      chain_data   <= window_data;
+      chain_start  <= window_start;
+      chain_enable <= window_enable;
+    end
+  end
 
   // holds of the element's bank, then 2*slot + parity in slot order
   logic [5:0][19:0] bank_samples;
@@ -198,7 +195,7 @@ module mbf_lane #(
     pair         = '0;
     pair_quarter = '0;
     miss         = 1'b0;
-    if (!tap_active || !element_enable) begin
+    if (!tap_active || !window_enable) begin
       miss = 1'b0;
     end else if (tap_out_of_range) begin
       miss = 1'b1;

@@ -30,9 +30,9 @@ module mbf_sample_memory #(
   output logic [15:0]            handoff_valid,
   output logic [15:0]            handoff_parity,
 
-  output logic [31:0][59:0]      window_data,
-  output logic [31:0][8:0]       window_start,
-  output logic [31:0]            window_enable,
+  output logic [3:0][59:0]       window_data,      // lane pair 2s + l, element i at E+17+i
+  output logic [3:0][8:0]        window_start,
+  output logic [3:0]             window_enable,
 
   output logic [7:0][5:0][19:0]  hold_samples,
   output logic [7:0][5:0][1:0]   hold_quarter,
@@ -98,6 +98,11 @@ module mbf_sample_memory #(
   // BANKS
   // Bank b = 4s + r holds elements 4b to 4b+3. Rows 1 and 3 run the late frame.
 
+  logic [7:0]       bank_window_load;
+  logic [7:0][59:0] bank_window_data;
+  logic [7:0][8:0]  bank_window_start;
+  logic [7:0]       bank_window_enable;
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [2:0]      grant_valid;
     logic [2:0][5:0] grant_window;
@@ -150,15 +155,41 @@ module mbf_sample_memory #(
       .grant_quarter (grant_quarter),
       .grant_beam    (grant_beam),
       .grant_parity  (grant_parity),
-      .window_data   (window_data[4*b +: 4]),
-      .window_start  (window_start[4*b +: 4]),
-      .window_enable (window_enable[4*b +: 4]),
+      .window_load   (bank_window_load[b]),
+      .window_data   (bank_window_data[b]),
+      .window_start  (bank_window_start[b]),
+      .window_enable (bank_window_enable[b]),
       .hold_samples  (hold_samples[b]),
       .hold_quarter  (hold_quarter[b]),
       .hold_beam     (hold_beam[b]),
       .hold_column   (hold_column[b]),
       .hold_valid    (hold_valid[b])
     );
+  end
+
+  // WINDOW STREAMS
+  // Lane l of subaperture s meets rows 2l and 2l+1 in turn. The early row delivers columns 0 to 3
+  // at E+17 to E+20 and the late row at E+21 to E+24, so each stream register loads every cycle.
+
+  for (genvar p = 0; p < 4; p++) begin : g_stream
+    localparam int EARLY = 2 * p;
+    localparam int LATE  = 2 * p + 1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_data[p]   <= '0;
+        window_start[p]  <= '0;
+        window_enable[p] <= 1'b0;
+      end else if (bank_window_load[EARLY]) begin
+        window_data[p]   <= bank_window_data[EARLY];
+        window_start[p]  <= bank_window_start[EARLY];
+        window_enable[p] <= bank_window_enable[EARLY];
+      end else begin
+        window_data[p]   <= bank_window_data[LATE];
+        window_start[p]  <= bank_window_start[LATE];
+        window_enable[p] <= bank_window_enable[LATE];
+      end
+    end
   end
 
 endmodule

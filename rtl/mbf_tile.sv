@@ -210,9 +210,9 @@ module mbf_tile #(
   logic [15:0][8:0]      handoff_line_count;
   logic [15:0]           handoff_valid;
   logic [15:0]           handoff_parity;
-  logic [31:0][59:0]     window_data;
-  logic [31:0][8:0]      window_start;
-  logic [31:0]           window_enable;
+  logic [3:0][59:0]      window_data;
+  logic [3:0][8:0]       window_start;
+  logic [3:0]            window_enable;
   logic [7:0][5:0][19:0] hold_samples;
   logic [7:0][5:0][1:0]  hold_quarter;
   logic [7:0][5:0][2:0]  hold_beam;
@@ -289,6 +289,13 @@ module mbf_tile #(
   end
 
   // LANES AND ACCUMULATORS
+  // Lane pair 2s + l passes each window on from beam j to beam j+1. The chain output of the last
+  // beam is left unused.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [BEAMS-1:0][3:0][59:0] chain_data;
+  logic [BEAMS-1:0][3:0][8:0]  chain_start;
+  logic [BEAMS-1:0][3:0]       chain_enable;
+  // verilator lint_on UNUSEDSIGNAL
   logic [BEAMS-1:0]       beam_period_valid;
   logic [BEAMS-1:0][15:0] sum_a;
   logic [BEAMS-1:0][15:0] sum_b;
@@ -314,6 +321,22 @@ module mbf_tile #(
       logic [1:0]       term_miss;
 
       for (genvar l = 0; l < 2; l++) begin : g_lane
+        localparam int P = 2 * s + l;
+
+        logic [59:0] lane_window_data;
+        logic [8:0]  lane_window_start;
+        logic        lane_window_enable;
+
+        if (j == 0) begin : g_stream
+          assign lane_window_data   = window_data[P];
+          assign lane_window_start  = window_start[P];
+          assign lane_window_enable = window_enable[P];
+        end else begin : g_chain
+          assign lane_window_data   = chain_data[j-1][P];
+          assign lane_window_start  = chain_start[j-1][P];
+          assign lane_window_enable = chain_enable[j-1][P];
+        end
+
         mbf_lane #(.LANE(l), .BEAM(j)) u_lane (
           .clk                 (clk_core),
           .rst_n               (core_rst_n),
@@ -326,9 +349,12 @@ module mbf_tile #(
           .handoff_line_count  (handoff_line_count[I]),
           .handoff_valid       (handoff_valid[I]),
           .handoff_parity      (handoff_parity[I]),
-          .window_data         (window_data[16*s+8*l +: 8]),
-          .window_start        (window_start[16*s+8*l +: 8]),
-          .window_enable       (window_enable[16*s+8*l +: 8]),
+          .window_data         (lane_window_data),
+          .window_start        (lane_window_start),
+          .window_enable       (lane_window_enable),
+          .chain_data          (chain_data[j][P]),
+          .chain_start         (chain_start[j][P]),
+          .chain_enable        (chain_enable[j][P]),
           .hold_samples        (hold_samples[4*s+2*l +: 2]),
           .hold_quarter        (hold_quarter[4*s+2*l +: 2]),
           .hold_beam           (hold_beam[4*s+2*l +: 2]),
