@@ -91,12 +91,18 @@ module mbf_lane #(
   logic [8:0] whole_delay;
   logic [1:0] quarter;
 
+  logic               base_far;
+  logic signed [12:0] row_tap;
+  logic signed [9:0]  col_term;
+
+  assign base_far = copy_base_focus[13:11] != 3'b000 && copy_base_focus[13:11] != 3'b111;
+  assign row_tap  = $signed(copy_base_focus[11:0]) + copy_row * $signed({2'b00, 1'(LANE), element[2]});
+  assign col_term = copy_col * $signed({2'b00, element[1:0]});
+
   mbf_tap_gen u_tap (
-    .base_focus   (copy_base_focus),
-    .row_steer    (copy_row),
-    .col_steer    (copy_col),
-    .row          ({1'(LANE), element[2]}),
-    .column       (element[1:0]),
+    .row_tap      (row_tap),
+    .col_term     (col_term),
+    .base_far     (base_far),
     .line_count   (copy_line_count),
     .out_of_range (out_of_range),
     .before_line  (before_line),
@@ -160,63 +166,39 @@ module mbf_lane #(
     end
   end
 
-  // holds of the element's bank, then 2*slot + parity in slot order
-  logic [5:0][19:0] bank_samples;
-  logic [5:0][1:0]  bank_quarter;
-  logic [5:0][2:0]  bank_beam;
-  logic [5:0][1:0]  bank_column;
-  logic [5:0]       bank_valid;
+  // A granted request has exactly one hold of its parity, and no hold can match a tap inside
+  // the window, so the holds and the window pair are merged by OR.
+  logic [1:0][5:0] hold_hit;
+  logic            use_term;
+  logic            use_hold;
+  logic [19:0]     pair;
+  logic [1:0]      pair_quarter;
+  logic            miss;
 
-  assign bank_samples = tap_element[2] ? hold_samples[1] : hold_samples[0];
-  assign bank_quarter = tap_element[2] ? hold_quarter[1] : hold_quarter[0];
-  assign bank_beam    = tap_element[2] ? hold_beam[1]    : hold_beam[0];
-  assign bank_column  = tap_element[2] ? hold_column[1]  : hold_column[0];
-  assign bank_valid   = tap_element[2] ? hold_valid[1]   : hold_valid[0];
-
-  logic [2:0]       hold_hit;
-  logic [2:0][19:0] hold_pair;
-  logic [2:0][1:0]  hold_fraction;
+  assign use_term = tap_active && window_enable && !tap_out_of_range && !tap_before_line;
+  assign use_hold = use_term && !in_window;
 
   always_comb begin
-    for (int slot = 0; slot < 3; slot++) begin
-      hold_hit[slot]      = bank_valid[2*slot + int'(tap_parity)]
-                         && bank_beam[2*slot + int'(tap_parity)] == 3'(BEAM)
-                         && bank_column[2*slot + int'(tap_parity)] == tap_element[1:0];
-      hold_pair[slot]     = bank_samples[2*slot + int'(tap_parity)];
-      hold_fraction[slot] = bank_quarter[2*slot + int'(tap_parity)];
+    for (int b = 0; b < 2; b++)
+      for (int h = 0; h < 6; h++)
+        hold_hit[b][h] = use_hold && tap_element[2] == 1'(b) && tap_parity == 1'(h % 2)
+                      && hold_valid[b][h] && hold_beam[b][h] == 3'(BEAM)
+                      && hold_column[b][h] == tap_element[1:0];
+  end
+
+  always_comb begin
+    pair         = {20{use_term && in_window}} & window_pair;
+    pair_quarter = {2{use_term && in_window}} & tap_quarter;
+    for (int b = 0; b < 2; b++) begin
+      for (int h = 0; h < 6; h++) begin
+        pair         = pair | ({20{hold_hit[b][h]}} & hold_samples[b][h]);
+        pair_quarter = pair_quarter | ({2{hold_hit[b][h]}} & hold_quarter[b][h]);
+      end
     end
   end
 
-  logic [19:0] pair;
-  logic [1:0]  pair_quarter;
-  logic        miss;
-
-  always_comb begin
-    pair         = '0;
-    pair_quarter = '0;
-    miss         = 1'b0;
-    if (!tap_active || !window_enable) begin
-      miss = 1'b0;
-    end else if (tap_out_of_range) begin
-      miss = 1'b1;
-    end else if (tap_before_line) begin
-      miss = 1'b0;
-    end else if (in_window) begin
-      pair         = window_pair;
-      pair_quarter = tap_quarter;
-    end else if (hold_hit[0]) begin
-      pair         = hold_pair[0];
-      pair_quarter = hold_fraction[0];
-    end else if (hold_hit[1]) begin
-      pair         = hold_pair[1];
-      pair_quarter = hold_fraction[1];
-    end else if (hold_hit[2]) begin
-      pair         = hold_pair[2];
-      pair_quarter = hold_fraction[2];
-    end else begin
-      miss = 1'b1;
-    end
-  end
+  assign miss = tap_active && window_enable
+             && (tap_out_of_range || (use_hold && !(|hold_hit)));
 
   logic signed [9:0] select_low;          // x(m)
   logic signed [9:0] select_high;         // x(m+1)

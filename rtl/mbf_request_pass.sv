@@ -133,8 +133,9 @@ module mbf_request_pass #(
 
   // FOCUSING ACCUMULATORS
   // An accumulator holds 256*BASE + FOCUS*min(k,511), so bits 21:8 are the tap base
-  // BASE + floor(F/256) without a further adder. It starts from 256*BASE at line start and steps
-  // by FOCUS at E+2 of every later period until k has reached 511.
+  // BASE + floor(F/256) without a further adder. It starts from 256*(BASE+3) at line start and
+  // steps by FOCUS at E+2 of every later period until k has reached 511. The extra 3 turns the
+  // rounding up of every whole delay into a shift, so every tap downstream carries it.
 
   logic               acc_clk;
   logic               acc_enable;
@@ -162,7 +163,7 @@ module mbf_request_pass #(
 
   for (genvar i = 0; i < 16; i++) begin : g_acc
     if (i % 8 < NB) begin : g_used
-      assign acc_next[i]  = line_start ? {3'b000, pending_base[i], 8'h00}
+      assign acc_next[i]  = line_start ? {2'b00, 12'(pending_base[i]) + 12'd3, 8'h00}
                                        : focus_acc[i] + {{10{copy_focus[i][11]}}, copy_focus[i]};
       assign acc_value[i] = acc_enable ? acc_next[i] : focus_acc[i];
 
@@ -184,7 +185,7 @@ module mbf_request_pass #(
       if (!rst_n)
         reference_acc[s] <= '0;
       else if (line_start)
-        reference_acc[s] <= {3'b000, pending_base[reference_beam[s]], 8'h00};
+        reference_acc[s] <= {2'b00, 12'(pending_base[reference_beam[s]]) + 12'd3, 8'h00};
       else
         reference_acc[s] <= reference_acc[s] + {{10{reference_focus[s][11]}}, reference_focus[s]};
     end
@@ -367,10 +368,9 @@ module mbf_request_pass #(
   end
 
   // SHARED WINDOWS
-  // The reference tap units run in cycle E+2 and load at E+3. With u = n + 5 - c the window
-  // start is a_L = a_ref + o and the address is {c, w}, where u - a_ref = 4w + o. Both come from
-  // the one difference 4u - D_ref, whose bits 9:4 are w and bits 3:2 are o, and a_L is
-  // (D_ref + 4o + 3) >> 2. Clamped taps take values that depend on u alone.
+  // The reference tap units run in cycle E+2 and load at E+3. With u = n + 5 - c and the whole
+  // delay a_ref = ceil(D_ref / 4), the window start is a_L = a_ref + o and the address is {c, w},
+  // where u - a_ref = 4w + o. Clamped taps use a_ref = 5 or 258, whose results depend on u alone.
 
   logic       shared_clk;
   logic [7:0] column_sum [4];    // u modulo 256
@@ -410,41 +410,53 @@ module mbf_request_pass #(
     assign high_window[c] = high_spread[7:2];
   end
 
-  // row partial sums, shared by the four columns
-  logic signed [14:0] reference_row_tap [8];
+  // row sums and column terms, shared by the elements of a subaperture
+  logic               reference_far [2];
+  logic signed [12:0] reference_row_tap [2][4];
+  logic signed [9:0]  reference_col_term [2][4];
 
-  for (genvar q = 0; q < 8; q++) begin : g_reference_row
-    localparam int S = q / 4;
-    localparam logic [1:0] ROW = 2'(q % 4);
+  for (genvar s = 0; s < 2; s++) begin : g_reference_terms
+    logic signed [13:0] base;
 
-    assign reference_row_tap[q] = $signed(reference_acc[S][21:8])
-                                + reference_row[S] * $signed({1'b0, ROW});
+    assign base             = reference_acc[s][21:8];
+    assign reference_far[s] = base[13:11] != 3'b000 && base[13:11] != 3'b111;
+
+    for (genvar k = 0; k < 4; k++) begin : g_term
+      localparam logic signed [3:0] K = 4'(k);
+
+      assign reference_row_tap[s][k]  = $signed(base[11:0]) + reference_row[s] * K;
+      assign reference_col_term[s][k] = reference_col[s] * K;
+    end
   end
 
   for (genvar e = 0; e < 32; e++) begin : g_shared
     localparam int S = e / 16;
+    localparam int R = (e / 4) % 4;
     localparam int C = e % 4;
-    localparam logic [1:0] COL = 2'(C);
 
-    logic signed [14:0] reference_tap;
-    logic [7:0]         spread;         // (4u - D_ref) / 4
+    logic signed [10:0] delay;          // a_ref, from D_ref + 3
+    logic               too_short;
+    logic               too_long;
+    logic [7:0]         spread;         // u - a_ref
     logic [8:0]         start;
     logic [5:0]         window;
     logic [8:0]         start_q;
     logic [5:0]         window_q;
 
-    assign reference_tap = reference_row_tap[e/4] + reference_col[S] * $signed({1'b0, COL});
-    assign spread = 8'(({column_sum[C], 2'b00} - reference_tap[9:0]) >> 2);
+    assign delay     = 11'((reference_row_tap[S][R] + 13'(reference_col_term[S][C])) >>> 2);
+    assign too_short = reference_far[S] ? reference_acc[S][21] : delay < 11'sd5;
+    assign too_long  = reference_far[S] ? !reference_acc[S][21] : delay > 11'sd258;
+    assign spread    = column_sum[C] - delay[7:0];
 
     always_comb begin
-      if (reference_tap < 15'sd17) begin
+      if (too_short) begin
         start  = low_start[C];
         window = low_window[C];
-      end else if (reference_tap > 15'sd1032) begin
+      end else if (too_long) begin
         start  = high_start[C];
         window = high_window[C];
       end else begin
-        start  = 9'((reference_tap[10:0] + {7'd0, spread[1:0], 2'b11}) >> 2);
+        start  = delay[8:0] + {7'd0, spread[1:0]};
         window = spread[7:2];
       end
     end
@@ -502,10 +514,26 @@ module mbf_request_pass #(
     end
   end
 
+  // row sums and column terms, shared by the elements of a subaperture
+  logic               tap_far [2];
+  logic signed [12:0] tap_row_sum [2][4];
+  logic signed [9:0]  tap_col_term [2][4];
+
+  for (genvar s = 0; s < 2; s++) begin : g_tap_terms
+    assign tap_far[s] = tap_base_focus[s][13:11] != 3'b000 && tap_base_focus[s][13:11] != 3'b111;
+
+    for (genvar k = 0; k < 4; k++) begin : g_term
+      localparam logic signed [3:0] K = 4'(k);
+
+      assign tap_row_sum[s][k]  = $signed(tap_base_focus[s][11:0]) + tap_row[s] * K;
+      assign tap_col_term[s][k] = tap_col[s] * K;
+    end
+  end
+
   for (genvar e = 0; e < 32; e++) begin : g_tap
     localparam int S = e / 16;
-    localparam logic [1:0] ROW = 2'((e / 4) % 4);
-    localparam logic [1:0] COL = 2'(e % 4);
+    localparam int R = (e / 4) % 4;
+    localparam int C = e % 4;
 
     logic       out_of_range;
     logic       before_line;
@@ -513,11 +541,9 @@ module mbf_request_pass #(
     logic [1:0] quarter;
 
     mbf_tap_gen u_tap (
-      .base_focus   (tap_base_focus[S]),
-      .row_steer    (tap_row[S]),
-      .col_steer    (tap_col[S]),
-      .row          (ROW),
-      .column       (COL),
+      .row_tap      (tap_row_sum[S][R]),
+      .col_term     (tap_col_term[S][C]),
+      .base_far     (tap_far[S]),
       .line_count   (tap_line_count),
       .out_of_range (out_of_range),
       .before_line  (before_line),

@@ -1,10 +1,8 @@
-// Tap of one beam for one element, in quarter samples, with its legality checks.
+// Whole delay, quarter and legality of one tap, from its row sum and column term.
 module mbf_tap_gen (
-  input  logic signed [13:0] base_focus,   // BASE plus focusing term
-  input  logic signed [7:0]  row_steer,
-  input  logic signed [7:0]  col_steer,
-  input  logic        [1:0]  row,
-  input  logic        [1:0]  column,
+  input  logic signed [12:0] row_tap,      // BASE + F + 3 + ROW * r
+  input  logic signed [9:0]  col_term,     // COL * c
+  input  logic               base_far,     // BASE + F + 3 outside 12 bits
   input  logic        [8:0]  line_count,   // periods since line start, saturated
   output logic               out_of_range,
   output logic               before_line,
@@ -12,25 +10,17 @@ module mbf_tap_gen (
   output logic        [1:0]  quarter
 );
 
-  localparam int MIN_TAP = 17;
-  localparam int MAX_TAP = 1032;
+  // The tap arrives with 3 added, so its whole delay is a plain shift. A legal tap of 17 to 1032
+  // has a whole delay of 5 to 258, and it reaches before the line start when that delay exceeds k.
+  logic signed [12:0] tap;
+  logic signed [10:0] delay;
 
-  logic signed [14:0] row_term;
-  logic signed [14:0] col_term;
-  logic signed [14:0] tap;
-  logic        [10:0] legal_tap;
-  logic        [10:0] rounded;
+  assign tap   = row_tap + 13'(col_term);
+  assign delay = tap[12:2];
 
-  assign row_term = row_steer * $signed({1'b0, row});
-  assign col_term = col_steer * $signed({1'b0, column});
-  assign tap = base_focus + row_term + col_term;
-
-  assign out_of_range = (tap < MIN_TAP) || (tap > MAX_TAP);
-  assign legal_tap = tap[10:0];
-  assign before_line = legal_tap > {line_count, 2'b00};
-
-  assign rounded = legal_tap + 11'd3;
-  assign whole_delay = rounded[10:2];
-  assign quarter = 2'd0 - legal_tap[1:0];
+  assign out_of_range = base_far || delay < 11'sd5 || delay > 11'sd258;
+  assign before_line  = delay[8:0] > line_count;
+  assign whole_delay  = delay[8:0];
+  assign quarter      = ~tap[1:0];
 
 endmodule
