@@ -217,18 +217,22 @@ module mbf_lane #(
   end
 
   // INTERPOLATE STAGE
-  // The term always lies between 4 x(m) and 4 x(m+1), so 12-bit arithmetic
-  // that wraps in between still gives the exact result.
+  // 4 x(m) + f (x(m+1) - x(m)) is formed as two halves picked by the bits of f, for example
+  // 2 x(m+1) + (x(m) + x(m+1)) for f = 3, which saves the multiplier.
   logic signed [11:0] low;
   logic signed [11:0] high;
-  logic signed [11:0] step;
+  logic signed [11:0] both;
+  logic signed [11:0] first_half;
+  logic signed [11:0] second_half;
 
-  assign low  = 12'(select_low);
-  assign high = 12'(select_high);
-  assign step = (high - low) * $signed({10'd0, select_quarter});
+  assign low         = 12'(select_low);
+  assign high        = 12'(select_high);
+  assign both        = low + high;
+  assign first_half  = select_quarter[1] ? high <<< 1 : low <<< 1;
+  assign second_half = select_quarter[0] ? both : low <<< 1;
 
   always_ff @(posedge clk) begin
-    term <= (low <<< 2) + step;
+    term <= first_half + second_half;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -572,6 +572,12 @@ module mbf_request_pass #(
 
   assign compare_first = pass_slot[1];
 
+  logic [5:0] previous_window [4];   // window before the one that ends with sample n
+
+  for (genvar c = 0; c < 4; c++) begin : g_previous
+    assign previous_window[c] = 6'((compare_sum[c] - 8'd9) >> 2);
+  end
+
   for (genvar e = 0; e < 32; e++) begin : g_compare
     localparam int S = e / 16;
     localparam int C = e % 4;
@@ -590,9 +596,9 @@ module mbf_request_pass #(
     // A tap of a = 5 at offset 0 names the window that ends with sample n, which this frame
     // writes only after its reads. Such a request reads the previous window at offset 4.
     assign newest = tap_delay[e] == 9'd5 && compare_sum[C][1:0] == 2'd1;
-    assign spread = compare_sum[C] - tap_delay[e][7:0] - {5'd0, newest, 2'b00};
+    assign spread = compare_sum[C] - tap_delay[e][7:0];
 
-    assign request_window[e]  = spread[7:2];
+    assign request_window[e]  = newest ? previous_window[C] : spread[7:2];
     assign request_offset[e]  = {newest, spread[1:0]};
     assign request_quarter[e] = tap_quarter[e];
   end
