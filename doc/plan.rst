@@ -49,7 +49,7 @@ A sample period is eight core cycles. Edges are counted from the ``clk_smp`` edg
      - read register beside the macro
    * - F+t+2
      - ``mbf_bank``
-     - element window register (slots 2 to 5) or spare hold (slots 0, 1, 6)
+     - window stream register of the lane pair (slots 2 to 5) or spare hold (slots 0, 1, 6)
    * - E+16+j
      - ``mbf_lane``
      - lane copy of beam j loaded from the hand-off register
@@ -58,7 +58,7 @@ A sample period is eight core cycles. Edges are counted from the ``clk_smp`` edg
      - tap stage of element i (0 to 7) of beam j
    * - E+17+j+i
      - ``mbf_lane``
-     - select stage: pair and quarter taken from the window register or a hold
+     - select stage: pair and quarter taken from the window chain or a hold
    * - E+18+j+i
      - ``mbf_lane``
      - interpolate stage: 12-bit term
@@ -87,7 +87,13 @@ The bank frame has eight slots. Slot t is the SRAM clock edge F+t, and its addre
      - spare
      - write
 
-Lane 0 of beam j takes rows 0 and 1 of its subaperture and lane 1 takes rows 2 and 3. Element i of a lane is row 2l + i/4 (l is the lane), column i mod 4, so the lane meets each window register in the cycle after it is loaded for beam 0 and in the seven cycles after that for beams 1 to 7. The window register of an element holds its shared window, the window start, and the element enable of the period.
+Lane 0 of beam j takes rows 0 and 1 of its subaperture and lane 1 takes rows 2 and 3. Element i of a lane is row 2l + i/4 (l is the lane), column i mod 4. Beam j uses element i in cycle E+17+j+i, exactly one cycle after beam j-1, so the shared windows reach the lanes as a chain:
+
+* Each lane pair 2s + l has one window stream register in ``mbf_sample_memory``. It loads at every edge, from the early row (columns 0 to 3 at E+17 to E+20) or the late row (E+21 to E+24), and holds the window of element i during the cycle in which beam 0 uses it.
+* A window entry has 70 bits: the shared window (60), its start a_L (9) and the element enable of the period (1).
+* Every lane registers the entry that it used and passes it to the lane of beam j+1. The lane of the last beam passes nothing on.
+
+The chain holds one entry per lane instead of four window registers per bank, and no lane selects among the eight windows of its elements.
 
 Sample memory
 ~~~~~~~~~~~~~
@@ -96,12 +102,14 @@ Window w of column c holds samples 4w + c - 5 to 4w + c at address {c, w mod 64}
 
 Reads in slots 0 to 6 of frame n see windows written up to frame n - 1. For column c the newest complete window ends at the largest sample N_c <= n - 1 with N_c = c mod 4, so N_c lies between n - 4 and n - 1. A pair (m, m + 1) needs m + 1 <= N_c for every column, which gives m <= n - 5 and a shortest tap of 17 quarter samples. The oldest window still present ends at N_c - 252, because the slot 7 write of column n mod 4 replaces it only after the reads. A pair needs m >= N_c - 257 for every column, which gives m >= n - 258 and a longest tap of 1032 quarter samples.
 
-A tap's pair lies in window w = floor((m - c + 5) / 4) at offset (m - c + 5) mod 4. Shared windows and spare reads both use this window, with one exception at the short end of the range. For a whole delay of 5 in column n mod 4, that window ends with sample n and is only written in slot 7 of the same frame. The bank then forwards its write word into the element's window register, and a spare read of such a pair reads the previous window at offset 4, which holds the same two samples. Inside the core, taps are handled as whole delays a = ceil(D / 4) with m = n - a, so that comparisons never wrap. The shared window of an element is kept as its start delay a_L = n - L, and a tap is inside when 0 <= a_L - a <= 4, with the pair at offset a_L - a.
+A tap's pair lies in window w = floor((m - c + 5) / 4) at offset (m - c + 5) mod 4. Shared windows and spare reads both use this window, with one exception at the short end of the range. For a whole delay of 5 in column n mod 4, that window ends with sample n and is only written in slot 7 of the same frame. The bank then forwards its write word into the window stream, and a spare read of such a pair reads the previous window at offset 4, which holds the same two samples. Inside the core, taps are handled as whole delays a = ceil(D / 4) with m = n - a, so that comparisons never wrap. The shared window of an element is kept as its start delay a_L = n - L, and a tap is inside when 0 <= a_L - a <= 4, with the pair at offset a_L - a.
 
 Request pass and arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The request pass evaluates one beam per cycle, all 16 elements of each subaperture at once, in the order of the grant table. A reference tap unit per element runs in the first cycle. Each bank's arbiter sees its four requests of beam j in one cycle, in column order, and keeps the first two early and the first three late requests with their address, offset, quarter, beam and column. The grants are fixed at E+12 from these five candidates, so the SRAM address of a spare slot is a registered value and the arbiter adds no logic in front of the macro. The number of missed terms of each bank (range misses plus requests beyond the grants) goes to the miss counters at the same edge.
+
+The focusing accumulators start from 256 (BASE + 3), so every tap carries an offset of 3 and its whole delay is a = (D + 3) >> 2. The legal range becomes 5 <= a <= 258 and the line-start rule becomes a > k. The row sums BASE + F + 3 + ROW r and the column terms COL c are formed once per subaperture and shared by its 16 tap units. A tap base outside 12 bits puts every tap of the beam out of range, so the tap adders are 13 bits wide.
 
 Every piece of steering that a period uses travels with it. The request copy changes only at line start. The pass, hand-off and lane registers of beam j each hold one period of that beam's tap base, steering, enables, k, valid flag and parity, and each loads at a fixed edge after the one before. The lanes therefore use exactly the steering that the request pass used for the same period, whatever the pending set does meanwhile.
 
@@ -141,25 +149,25 @@ Each module is one file in ``rtl/``.
      - eight saturating counters, phase error, snapshot and its acknowledge
    * - ``mbf_sample_memory``
      - ``clk_core``
-     - request pass and the eight banks
+     - request pass, the eight banks and the four window stream registers
    * - ``mbf_request_pass``
      - ``clk_core``
      - request copy, focusing accumulators, pass and hand-off registers, tap units
    * - ``mbf_tap_gen``
      - none
-     - tap, legality, whole delay and quarter of one element
+     - whole delay, quarter and legality of one element, from its row sum and column term
    * - ``mbf_spare_arbiter``
      - ``clk_core``
      - candidates, grants and miss count of one bank
    * - ``mbf_bank``
      - ``clk_core``
-     - SRAM, frame sequencer, read register, window registers, spare holds
+     - SRAM, frame sequencer, read register, shared window output, spare holds
    * - ``mbf_write_buffer``
      - ``clk_core``
      - last five samples of the bank's four elements
    * - ``mbf_lane``
      - ``clk_core``
-     - lane copy, tap, select and interpolate stages
+     - lane copy, tap, select and interpolate stages, window chain register
    * - ``mbf_beam_acc``
      - ``clk_core``
      - accumulator of one beam and subaperture
