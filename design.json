@@ -68,16 +68,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=steering",
-      "+test=holds",
-      "+test=overload",
-      "+test=range",
+      "+test=steer_lines",
+      "+test=spare_parity",
+      "+test=spare_overload",
+      "+test=range_ends",
       "+test=enables",
-      "+test=apb",
+      "+test=apb_map",
       "+test=core_reset",
       "+test=smp_reset",
       "+test=apb_reset",
-      "+test=phase"
+      "+test=core_reset_read",
+      "+test=phase_shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -100,5 +100,5 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - R3-4
      - A tap of 17 to 20 quarter samples in column n mod 4 named the window that slot 7 writes only later in the same frame, so it read the window from 64 windows earlier.
      - serious
-     - The bank forwards its write word into the window register for such a shared window, and a spare read of such a pair reads the previous window at offset 4.
-     - ``range``, ``workload``
+     - The bank forwards its write word into the window stream for such a shared window, and a spare read of such a pair reads the previous window at offset 4.
+     - ``range_ends``, ``steer_lines``
