@@ -1,108 +1,127 @@
-SHELL := /bin/bash
-.SHELLFLAGS := -o pipefail -c
-.DELETE_ON_ERROR:
-
 include flow/settings.mk
 
-export DESIGN DESIGN_JSON BUILD NUM_THREADS
-export TECH_LEF LEFS SLOW_LIBS FAST_LIBS RC_TCL SITE SRAM
-export CLOCK_PERIOD_NS DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF TIE_HI TIE_LO
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_HEIGHT MACRO_HALO BANK_ORIENTATIONS CHANNEL_MOUTH TIE_SEPARATION
-export PIN_LAYER_SOUTH PIN_LAYER_WEST
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SUPPLY_LAYER
-export PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-export FUNC_SDC SHIFT_SDC
-export OMP_NUM_THREADS := $(NUM_THREADS)
-# Yosys's ABC hangs with a long TMPDIR.
-export TMPDIR := /tmp
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
 
-FUNC_SDC  := constraints/$(DESIGN)_func.sdc
-SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
-STAMPS    := $(BUILD)/stamps
-LOGS      := $(BUILD)/logs
-REPORTS   := $(BUILD)/reports
-PYTHON    ?= python3
-OPENROAD  := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+PYTHON         ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+OPENROAD       := openroad -exit -no_init -threads $(NUM_THREADS)
+STAMPS         := $(BUILD)/stamps
+LOGS           := $(BUILD)/logs
+REPORTS        := $(BUILD)/reports
 
-RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+KIT_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+TIMING    := flow/libs.tcl $(SLOW_LIBS) $(FAST_LIBS) $(RC_TCL) $(FUNC_SDC)
 
-# STAMPS
-# A stage reruns when the hash of its inputs and settings changes, never on a
-# newer date alone, so a fresh checkout or an unchanged rebuild costs nothing.
-define stamp
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
-endef
+export DESIGN DESIGN_JSON BUILD SRAM TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS RC_TCL FUNC_SDC
+export CLOCK_PERIOD_PS DONT_USE_CELLS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_HEIGHT MACRO_GAP MACRO_HALO CHANNEL_MOUTH TRACK_X_PITCH TRACK_Y_PITCH
+export SOUTH_SAMPLE_SPAN SOUTH_CLOCK_SPAN SOUTH_BEAM_SPAN WEST_SPAN_MARGIN PIN_LAYER_SOUTH PIN_LAYER_WEST
+export SCAN_CHAINS STRAP_WIDTH STRAP_PITCH SRAM_STRIPE_WIDTH SRAM_STRIPE_PITCH
+export SIGNAL_LAYERS PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_SLACK_MARGIN TNS_END_PERCENT
+export LANE_REGISTERS ACCUMULATOR_REGISTERS
 
-define run_stage
-	@mkdir -p $(LOGS) $(REPORTS)
-	@start=$$(date +%s); $(1) 2>&1 | tee $(LOGS)/$(2).log; status=$$?; \
-	  echo "$(2) took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(2).log; exit $$status
-endef
+.PHONY: function xcheck all synth floorplan place test ci ci-flow clean FORCE
 
-SYNTH_SETTINGS     = $(CLOCK_PERIOD_NS) $(DONT_USE_CELLS) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF) $(TIE_HI) $(TIE_LO) $(SLOW_LIBS)
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CHANNEL_HEIGHT) $(MACRO_HALO) $(BANK_ORIENTATIONS) $(CHANNEL_MOUTH) $(TIE_SEPARATION) $(LEFS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-PINS_SETTINGS      = $(PIN_LAYER_SOUTH) $(PIN_LAYER_WEST)
-PDN_SETTINGS       = $(SUPPLY_LAYER)
-PLACE_SETTINGS     = $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(FAST_LIBS)
-
-.PHONY: all synth floorplan pins scan pdn place_global place reports check-flow check-floorplan ci-flow ci-early clean FORCE
-all: place reports
+all: place
 
 synth: $(BUILD)/synth.v
-floorplan: $(BUILD)/1_1_floorplan.odb
-pins: $(BUILD)/1_2_pins.odb
-scan: $(BUILD)/1_3_scan.odb
-pdn: $(BUILD)/1_4_pdn.odb
-place_global: $(BUILD)/2_1_place_global.odb
-place: $(BUILD)/2_place.odb
-reports: $(REPORTS)/place.png
+floorplan: $(BUILD)/1_4_pdn.odb
+place: $(REPORTS)/place_summary.txt $(REPORTS)/place.png $(REPORTS)/place_check.txt
 
-# SYNTHESIS
+# STAMPS
+# A stage reruns when the hash of its inputs and settings changes, not when a date moves.
+# The stamp file is rewritten only on such a change, and each stage depends on its stamp.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ $(foreach name,$(2),echo '$(name)=$($(name))';) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 $(STAMPS)/synth: FORCE
-	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),$(SYNTH_SETTINGS))
+	$(call stamp,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SLOW_LIBS),DESIGN SRAM CLOCK_PERIOD_PS DONT_USE_CELLS)
 
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/libs.tcl $(KIT_VIEWS),SRAM CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_HEIGHT MACRO_GAP MACRO_HALO CHANNEL_MOUTH TRACK_X_PITCH TRACK_Y_PITCH)
+
+$(STAMPS)/pins: $(BUILD)/1_1_floorplan.odb FORCE
+	$(call stamp,$< flow/pins.tcl,SOUTH_SAMPLE_SPAN SOUTH_CLOCK_SPAN SOUTH_BEAM_SPAN WEST_SPAN_MARGIN PIN_LAYER_SOUTH PIN_LAYER_WEST MACRO_HALO)
+
+$(STAMPS)/scan: $(BUILD)/1_2_pins.odb FORCE
+	$(call stamp,$< flow/scan.tcl,SCAN_CHAINS)
+
+$(STAMPS)/pdn: $(BUILD)/1_3_scan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl,SRAM STRAP_WIDTH STRAP_PITCH SRAM_STRIPE_WIDTH SRAM_STRIPE_PITCH)
+
+$(STAMPS)/place_global: $(BUILD)/1_4_pdn.odb FORCE
+	$(call stamp,$< flow/place_global.tcl $(TIMING),SIGNAL_LAYERS PLACE_DENSITY GPL_TIMING_DRIVEN DONT_USE_CELLS)
+
+$(STAMPS)/place_detail: $(BUILD)/2_1_place_global.odb FORCE
+	$(call stamp,$< flow/place_detail.tcl $(TIMING),SIGNAL_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT)
+
+$(STAMPS)/report_place: $(BUILD)/2_place.odb FORCE
+	$(call stamp,$< flow/report_place.tcl $(TIMING),SRAM SIGNAL_LAYERS LANE_REGISTERS ACCUMULATOR_REGISTERS)
+
+# STAGES
 $(BUILD)/synth.v: $(STAMPS)/synth
-	$(call run_stage,yosys -c flow/synth.tcl,synth)
+	@mkdir -p $(LOGS)
+	TMPDIR=/tmp yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null
+	@tail -n 1 $(REPORTS)/synth_stat.txt
 
-# FLOORPLAN
-$(STAMPS)/floorplan: FORCE
-	$(call stamp,flow/common.tcl flow/floorplan.tcl $(FUNC_SDC) $(BUILD)/synth.v,$(FLOORPLAN_SETTINGS))
+$(BUILD)/1_1_floorplan.odb: $(STAMPS)/floorplan
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
-$(BUILD)/1_1_floorplan.odb: $(STAMPS)/floorplan $(BUILD)/synth.v
-	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,floorplan)
+$(BUILD)/1_2_pins.odb: $(STAMPS)/pins
+	$(OPENROAD) flow/pins.tcl 2>&1 | tee $(LOGS)/pins.log
 
-$(STAMPS)/pins: FORCE
-	$(call stamp,flow/common.tcl flow/pins.tcl $(BUILD)/1_1_floorplan.odb,$(PINS_SETTINGS))
+$(BUILD)/1_3_scan.odb: $(STAMPS)/scan
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
 
-$(BUILD)/1_2_pins.odb: $(STAMPS)/pins $(BUILD)/1_1_floorplan.odb
-	$(call run_stage,$(OPENROAD) flow/pins.tcl,pins)
+$(BUILD)/1_4_pdn.odb: $(STAMPS)/pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
 
-$(STAMPS)/scan: FORCE
-	$(call stamp,flow/common.tcl flow/scan.tcl $(BUILD)/1_2_pins.odb,)
+$(BUILD)/2_1_place_global.odb: $(STAMPS)/place_global
+	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(LOGS)/place_global.log
 
-$(BUILD)/1_3_scan.odb: $(STAMPS)/scan $(BUILD)/1_2_pins.odb
-	$(call run_stage,$(OPENROAD) flow/scan.tcl,scan)
+$(BUILD)/2_place.odb: $(STAMPS)/place_detail
+	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(LOGS)/place_detail.log
 
-$(STAMPS)/pdn: FORCE
-	$(call stamp,flow/common.tcl flow/pdn.tcl $(BUILD)/1_3_scan.odb,$(PDN_SETTINGS))
+# REPORTS
+$(REPORTS)/place_paths.tsv: $(STAMPS)/report_place
+	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(LOGS)/report_place.log
 
-$(BUILD)/1_4_pdn.odb: $(STAMPS)/pdn $(BUILD)/1_3_scan.odb
-	$(call run_stage,$(OPENROAD) flow/pdn.tcl,pdn)
+$(REPORTS)/place_summary.txt: $(REPORTS)/place_paths.tsv scripts/place_summary.py
+	$(PYTHON) scripts/place_summary.py $< $(REPORTS)/place_area.txt | tee $@
 
-# PLACEMENT
-$(STAMPS)/place_global: FORCE
-	$(call stamp,flow/common.tcl flow/place_global.tcl $(FUNC_SDC) $(BUILD)/1_4_pdn.odb,$(PLACE_SETTINGS))
+$(REPORTS)/place.png: $(BUILD)/2_place.odb scripts/layout_png.py
+	$(KLAYOUT_PYTHON) scripts/layout_png.py --def $(BUILD)/2_place.def --out $@ $(TECH_LEF) $(CELL_LEFS)
 
-$(BUILD)/2_1_place_global.odb: $(STAMPS)/place_global $(BUILD)/1_4_pdn.odb
-	$(call run_stage,$(OPENROAD) flow/place_global.tcl,place_global)
+$(REPORTS)/place_check.txt: $(BUILD)/2_place.odb flow/check_placed.tcl scripts/check_floorplan.py flow/settings.mk
+	CHECK_DB=$< CHECK_LEGAL=1 $(OPENROAD) flow/check_placed.tcl 2>&1 | tee $(LOGS)/check_place.log
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --legal \
+	  --floorplan $(BUILD)/1_1_floorplan.def --placed $(BUILD)/2_place.def $(TECH_LEF) $(CELL_LEFS) | tee $@
 
-$(STAMPS)/place_detail: FORCE
-	$(call stamp,flow/common.tcl flow/place_detail.tcl $(FUNC_SDC) $(BUILD)/2_1_place_global.odb,$(PLACE_SETTINGS))
+# CI
+test:
+	$(PYTHON) -m pytest -q tests
 
-$(BUILD)/2_place.odb: $(STAMPS)/place_detail $(BUILD)/2_1_place_global.odb
-	$(call run_stage,$(OPENROAD) flow/place_detail.tcl,place_detail)
+ci: test function xcheck ci-flow
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(NUM_THREADS)
+
+xcheck:
+	bash tests/xcheck/run.sh
+
+# Through global placement. The checks then fail on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro, an unconnected supply pin or a floorplan target missed.
+ci-flow: $(BUILD)/2_1_place_global.odb
+	CHECK_DB=$< CHECK_LEGAL=0 $(OPENROAD) flow/check_placed.tcl 2>&1 | tee $(LOGS)/check_global.log
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk \
+	  --floorplan $(BUILD)/1_1_floorplan.def --placed $(BUILD)/2_1_place_global.def $(TECH_LEF) $(CELL_LEFS)
+	signoff run signoff/$(DESIGN).toml --early $<
 
 clean:
 	rm -rf $(BUILD)

@@ -290,7 +290,7 @@ The commit and the counter snapshot each use a four-phase level request and ackn
 Resets
 ------
 
-Each reset alone has the following effect. No port accepts a transfer while the logic behind it is in reset.
+Each reset alone has the following effect. No port accepts a transfer while the logic behind it is in reset. Every reset must be held low for at least four cycles of each clock that it acts on, and ``rst_core_n`` for at least four ``pclk`` cycles, so that the ``pclk`` side has dropped any request to the core before the core leaves reset.
 
 ``rst_core_n``
   The core pipeline, the miss counters, the snapshot, the pending set and the steering copies of the request pass and the lanes clear. The outputs are zero while the core is in reset. After release the core aligns to ``clk_smp`` (below) and ``beam_valid`` stays low until a new line starts. ``STATUS.CORE_RESET`` is high on ``pclk`` from at most three ``pclk`` edges after assertion until at most five edges after release. APB accesses to core state, and any access waiting on the core, complete with ``pslverr``. A pending commit is lost. The staging registers keep their values.

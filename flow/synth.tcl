@@ -20,11 +20,6 @@ set slang_args [list -D SYNTHESIS --ignore-assertions --top $top]
 foreach dir [dict get $design inc] {
   lappend slang_args -I$dir
 }
-if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
-  dict for {name value} [dict get $design defines] {
-    lappend slang_args -D$name=$value
-  }
-}
 read_slang {*}$slang_args {*}[dict get $design files]
 setattr -unset init
 hierarchy -check -top $top
@@ -33,13 +28,12 @@ hierarchy -check -top $top
 synth -top $top -flatten -run :fine
 opt_clean -purge
 
-# Flops take the name of the register they hold (u_lane[3].acc[5] and so on), which keeps the
-# equivalence check register to register.
-splitnets
-rename -wire -suffix _reg t:$*dff* t:$*dffe* t:$*sdff* t:$*adff* t:$*aldff* t:$*dffsr*
-
 synth -top $top -run fine:check -noabc
 opt -purge
+
+# Flops are named after the register they hold, which keeps equivalence register to register.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
 
 # MAP
 set dont_use {}
@@ -51,9 +45,10 @@ opt
 
 setundef -zero
 
-# Buffering is left to repair_design, which sees the placement.
-set abc_script "+strash;dch;map -D $::env(CLOCK_PERIOD_PS) -B 0.9;topo;stime -c;upsize -c -D $::env(CLOCK_PERIOD_PS);dnsize -c -D $::env(CLOCK_PERIOD_PS);stime -c"
-abc -liberty $cell_lib {*}$dont_use -D $::env(CLOCK_PERIOD_PS) -script $abc_script
+# Fanout buffering is left to repair_design, which sees the placement.
+set target $::env(CLOCK_PERIOD_PS)
+abc -liberty $cell_lib {*}$dont_use -D $target \
+  -script "+strash;dch;map -D $target -B 0.9;topo;stime -c;upsize -c -D $target;dnsize -c -D $target;stime -c"
 
 splitnets
 opt_clean -purge
@@ -62,14 +57,21 @@ opt_clean -purge
 
 # CHECK AND REPORT
 tee -o $reports/synth_check.txt check -mapped -assert
+
 set lib_args {}
 foreach lib $::env(SLOW_LIBS) {
   lappend lib_args -liberty $lib
 }
 tee -o $reports/synth_stat.txt stat {*}$lib_args
-set flops [llength [split [string trim [tee -q -s result.string select -list t:sg13g2_*df*]] "\n"]]
-set cells [llength [split [string trim [tee -q -s result.string select -list t:*]] "\n"]]
-set summary "SYNTH $top: $cells cells, $flops flops"
+
+set handle [open $reports/synth_stat.txt]
+set stat [read $handle]
+close $handle
+regexp {Chip area for module '\\?[^']+': ([0-9.]+)} $stat -> area
+set cells [llength [tee -q -s result.string select -list t:*]]
+set flops [llength [tee -q -s result.string select -list t:sg13g2_*df*]]
+set srams [llength [tee -q -s result.string select -list t:$::env(SRAM)]]
+set summary [format "%s: %d cells, %d flops, %d SRAMs, %.0f um2" $top $cells $flops $srams $area]
 set handle [open $reports/synth_stat.txt a]
 puts $handle $summary
 close $handle

@@ -1,0 +1,40 @@
+set build $::env(BUILD)
+
+read_db $build/1_3_scan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal1 carries the block's supply pins. TopMetal2 belongs to the chip and stays empty.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.5
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $::env(STRAP_PITCH) \
+  -offset 13.6 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM GRID
+# The banks bring VDD!, VDDARRAY! and VSS! up on Metal4. Metal5 stripes cross them and reach
+# the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells $::env(SRAM) -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $::env(SRAM_STRIPE_WIDTH) -pitch $::env(SRAM_STRIPE_PITCH) \
+  -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Cells are not placed yet, so this holds the grid and every SRAM supply pin.
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $build/1_4_pdn.odb
