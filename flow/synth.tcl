@@ -17,6 +17,10 @@ foreach lib $::env(SLOW_LIBS) {
 }
 
 set slang_args [list -D SYNTHESIS --ignore-assertions --top $top]
+# LANES is set only to record the size of other configurations.
+if {[info exists ::env(LANES)]} {
+  lappend slang_args -G LANES=$::env(LANES)
+}
 foreach dir [dict get $design inc] {
   lappend slang_args -I$dir
 }
