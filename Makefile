@@ -23,7 +23,7 @@ export SCAN_CHAINS STRAP_WIDTH STRAP_PITCH SRAM_STRIPE_WIDTH SRAM_STRIPE_PITCH
 export SIGNAL_LAYERS PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_SLACK_MARGIN TNS_END_PERCENT
 export LANE_REGISTERS ACCUMULATOR_REGISTERS
 
-.PHONY: function xcheck all synth floorplan place test ci ci-flow clean FORCE
+.PHONY: function xcheck reset-use all synth floorplan place test ci ci-flow clean FORCE
 
 all: place
 
@@ -107,13 +107,18 @@ $(REPORTS)/place_check.txt: $(BUILD)/2_place.odb flow/check_placed.tcl scripts/c
 test:
 	$(PYTHON) -m pytest -q tests
 
-ci: test function xcheck ci-flow
+ci: test function xcheck reset-use ci-flow
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(NUM_THREADS)
 
 xcheck:
 	bash tests/xcheck/run.sh
+
+reset-use:
+	@mkdir -p $(BUILD)/reset_use
+	yosys -q -p "read_verilog -lib flow/kit_blackboxes.v; read_slang --top $(DESIGN) $(RTL_FILES); proc; flatten; opt_clean; write_json $(BUILD)/reset_use/$(DESIGN).json"
+	$(PYTHON) scripts/check_reset_use.py $(BUILD)/reset_use/$(DESIGN).json
 
 # Through global placement. The checks then fail on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro, an unconnected supply pin or a floorplan target missed.

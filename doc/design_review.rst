@@ -76,7 +76,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - The asynchronously asserted output of a reset synchronizer fed ``pready``, ``pslverr`` and the capture clear as data, inside their setup window.
      - serious
      - Such an output passes two more flops without reset in its own domain before it is used as data or as a synchronous clear.
-     - ``apb_reset``, ``core_reset_read``, ``smp_reset`` (function); the structure is checked in the netlist by the crossing check
+     - ``apb_reset``, ``core_reset_read``, ``smp_reset`` for the function, and the RTL netlist check ``make reset-use``, which fails when a synchronizer output reaches data through fewer than two flops
    * - R2-5
      - An APB write in the first cycle after ``presetn`` was acknowledged while the register was still in reset.
      - serious

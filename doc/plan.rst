@@ -206,3 +206,69 @@ Clocks
 In shift mode all three clocks run at 40 ns. The transfer from ``clk_smp`` to ``clk_core`` is an ordinary timed path with a full core period for setup, and hold is checked at the common edge. A reset synchronizer output that is used as data or as a synchronous clear first passes two more flops without reset in its own domain, because its asynchronous assertion would otherwise reach those flops inside their setup window.
 
 Crossings between ``pclk`` and ``clk_core`` carry only levels through two-stage synchronizers and data held stable by them. They are bounded by ``set_max_delay -ignore_clock_latency`` of one destination period with ``set_false_path -hold``.
+
+Main sizes
+----------
+
+The first synthesis fixed the sizes below (run P2 in the run table). ``LANES`` is 32, because only 32 lanes give two partial beams per core cycle. Smaller values were synthesized for the record and are listed with the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - standard cells
+     - 91,276 cells, 1,574,556 um2
+     - synthesis at the slow corner, 18,654 flops
+   * - SRAMs
+     - 745,444 um2
+     - eight 784.48 x 118.78 um macros
+   * - core
+     - 2642.88 x 1651.86 um
+     - (1,574,556 + 745,444) / 0.53 = 4.38 mm2 at 1.6:1, rounded to rows and sites
+   * - die
+     - 2683.20 x 1697.22 um
+     - core plus 20.16 um (x) and 22.68 um (y) for the power ring, on the site and row grids
+   * - bank channel
+     - 71.82 um (19 rows)
+     - read register, write buffer, address and tag registers of two banks along the 784 um pin edge
+   * - spine
+     - about 1,040 um
+     - core width less two SRAM columns and their halos
+
+The flops are most of the area: window chain and stream registers, spare holds, write buffers, and the steering copies (staging, capture, pending, request, pass, hand-off and lane). The plan's first estimate of 33,000 cells assumed about 13,000 flops and a far smaller request pass and lane.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The last beam of a period leaves 22 core cycles after the period's first bank read, which is the limit. Beam 7 takes its last element at F+11+7 and three lane stages, the accumulator and the output register follow.
+
+Skew schedule
+-------------
+
+Placed timing with ideal clocks (run P2) leaves the SRAM read side 0.52 ns and the SRAM address side 2.56 ns at the slow corner. The SRAM clock pins are therefore tapped early from the ``clk_core`` trunk. A lead built from buffers scales with the corner, so it is planned per corner from the same branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Offset (slow)
+     - Latency (slow)
+     - Offset (fast)
+     - Latency (fast)
+     - Reason
+   * - SRAM ``A_CLK`` of banks 0 to 7
+     - -0.9 ns
+     - 1.1 ns
+     - -0.43 ns
+     - 0.53 ns
+     - read side 0.52 ns against address side 2.56 ns
+   * - every other ``clk_core`` sink
+     - 0
+     - 2.0 ns
+     - 0
+     - about 0.96 ns
+     - unscheduled
+
+The achieved latencies on extracted parasitics, each within 0.15 ns of its own plan, are added to this table when the tree is built.

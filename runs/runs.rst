@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``LANES`` = 32 unless stated), at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold, with 5 % derates and the locked uncertainties. Slack before the clock tree is taken with ideal clocks, so hold figures there are not meaningful yet. The records below explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Cells (synthesis)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - 750730a
+     - detailed placement
+     - 123,786
+     - -0.406
+     - -0.406
+     - -0.090
+     - 21,674 (trial global route, earlier netlist)
+     - not run
+     - 2,610,571
+   * - P2
+     - 7aef476
+     - detailed placement
+     - 91,276
+     - -0.040
+     - -0.040
+     - -0.137
+     - not run
+     - not run
+     - 2,320,000 (synthesis), 2,700,794 placed
+
+Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Flops
+     - Area with SRAMs (um2)
+     - Beams per core cycle
+   * - 16
+     - 66,743
+     - 13,853
+     - 1,893,729
+     - 1.0
+   * - 24
+     - 79,395
+     - 16,254
+     - 2,106,573
+     - 1.5
+   * - 32
+     - 91,276
+     - 18,654
+     - 2,320,000
+     - 2.0
+
+Records
+-------
+
+* P1: first placement of the full tile. Its worst lane path and the trial global route.
+* P2: window chain and cheaper taps. The placed result that closes placement timing.
