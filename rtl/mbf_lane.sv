@@ -166,25 +166,30 @@ module mbf_lane #(
     end
   end
 
-  // A granted request has exactly one hold of its parity, and no hold can match a tap inside
-  // the window, so the holds and the window pair are merged by OR.
+  // A granted request has exactly one hold of its parity, and a hold exists only for a tap that
+  // is active, legal and outside its window. The hold match therefore needs nothing from the
+  // window chain, which keeps the chain's wire off the hold logic, and the holds and the window
+  // pair are merged by OR.
   logic [1:0][5:0] hold_hit;
+  logic            any_hold;
   logic            use_term;
-  logic            use_hold;
+  logic            tap_usable;
   logic [19:0]     pair;
   logic [1:0]      pair_quarter;
   logic            miss;
 
-  assign use_term = tap_active && window_enable && !tap_out_of_range && !tap_before_line;
-  assign use_hold = use_term && !in_window;
+  assign tap_usable = tap_active && !tap_out_of_range && !tap_before_line;
+  assign use_term   = tap_usable && window_enable;
 
   always_comb begin
     for (int b = 0; b < 2; b++)
       for (int h = 0; h < 6; h++)
-        hold_hit[b][h] = use_hold && tap_element[2] == 1'(b) && tap_parity == 1'(h % 2)
+        hold_hit[b][h] = tap_usable && tap_element[2] == 1'(b) && tap_parity == 1'(h % 2)
                       && hold_valid[b][h] && hold_beam[b][h] == 3'(BEAM)
                       && hold_column[b][h] == tap_element[1:0];
   end
+
+  assign any_hold = |hold_hit;
 
   always_comb begin
     pair         = {20{use_term && in_window}} & window_pair;
@@ -198,7 +203,7 @@ module mbf_lane #(
   end
 
   assign miss = tap_active && window_enable
-             && (tap_out_of_range || (use_hold && !(|hold_hit)));
+             && (tap_out_of_range || (use_term && !in_window && !any_hold));
 
   logic signed [9:0] select_low;          // x(m)
   logic signed [9:0] select_high;         // x(m+1)
