@@ -36,6 +36,16 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - not run
      - not run
      - 2,320,000 (synthesis), 2,700,794 placed
+   * - P3
+     - 15eb732
+     - detailed placement
+     - 90,738
+     - +0.016
+     - 0.000
+     - -0.143
+     - not run
+     - not run
+     - 2,313,556 (synthesis), 2,682,641 placed
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -68,3 +78,4 @@ Records
 
 * P1: first placement of the full tile. Its worst lane path and the trial global route.
 * P2: window chain and cheaper taps. The placed result that closes placement timing.
+* P3: hold match off the window chain. Placement timing met with ideal clocks.

@@ -4,13 +4,13 @@
 
 ![placed tile](runs/placed-small.png)
 
-The picture is the placed tile of run P2: two SRAM columns against the north-west and north-east corners with their bank channels, the logic spine between them, and the sample pins along the south edge.
+The picture is the placed tile of run P2 (run P3 looks the same): two SRAM columns against the north-west and north-east corners with their bank channels, the logic spine between them, and the sample pins along the south edge.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow through detailed placement are in place. The clock tree, routing, GDS and the whole sign-off run are not done yet.
+**Status: not signed off.** The RTL, testbench, constraints, the flow through detailed placement and scan stitching are in place, and placement timing is met with ideal clocks. The clock tree, routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets and results
 
-Figures are from commit 2328652 (RTL 7aef476): bench figures from `signoff run --only lock,design,bench,coverage,mutants`, layout figures from run P2 in the run table (`runs/runs.rst`).
+Figures are from RTL commit 15eb732: bench figures from `signoff run --only lock,design,bench,coverage,mutants`, layout figures from run P3 in the run table (`runs/runs.rst`), made with the flow settings of commit 8d9273d.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -20,27 +20,28 @@ Figures are from commit 2328652 (RTL 7aef476): bench figures from `signoff run -
 | Bench runs | all pass | 12 of 12 | signoff bench |
 | Coverage, lines and branches | 90 % | 100 % and 99.6 % | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
-| Cells | about 33,000 planned | 91,276 | synthesis, P2 |
-| Macro area | 745,000 to 746,000 um2 | 745,444 um2 | floorplan, P2 |
-| Starting utilization | 53 % | 53.03 % | floorplan, P2 |
-| Outline | 1.6:1, long edge south | 2642.88 x 1651.86 um core | floorplan, P2 |
-| Setup at the slow corner, clk_core 7.142 ns | no negative slack | -0.040 ns, ideal clocks | detailed placement, P2 |
+| Cells | about 33,000 planned | 90,738 | synthesis, P3 |
+| Macro area | 745,000 to 746,000 um2 | 745,444 um2 | floorplan, P3 |
+| Starting utilization | 53 % | 53.00 % | floorplan, P3 |
+| Outline | 1.6:1, long edge south | 2642.88 x 1651.86 um core | floorplan, P3 |
+| Setup at the slow corner, clk_core 7.142 ns | no negative slack | +0.016 ns, ideal clocks | detailed placement, P3 |
 | Hold at the fast corner | no negative slack | not built (needs the clock tree) | |
-| Sample input delay 25 ns, beam output delay 3.2 ns, APB 16 ns | met | 0.721 ns and 2.565 ns worst port slack, ideal clocks | detailed placement, P2 |
+| Sample input delay 25 ns, beam output delay 3.2 ns, APB 16 ns | met | 1.235 ns (inputs) and 2.433 ns (outputs) worst port slack, ideal clocks | detailed placement, P3 |
 | clk_core insertion delay | 2.7 ns or less | not built | |
 | clk_core skew, unscheduled sinks | 0.6 ns or less | not built | |
 | clk_smp skew and offset to clk_core at the transfer | 0.5 ns or less | not built | |
 | Scheduled offsets | within 0.15 ns of plan | not built | |
 | Hold buffers | 8 % of cell area or less | not built | |
 | Signal layers | Metal1 to Metal5 | set in the flow, not routed yet | |
+| Scan | eight chains, one domain each | stitched, 2,933 to 2,934 flops on the six clk_core chains, 326 on clk_smp, 725 on pclk; shift simulation passes on every chain | `make scan_sim` on the stitched placement of RTL 7aef476 |
 | Static IR drop | 3 % per rail or less | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Open items
 
-- The tile is 91,276 cells against the 33,000 of the first estimate. The lock's planned size (66,000) allows 99,000 after synthesis, which this meets.
+- The tile is 90,738 cells against the 33,000 of the first estimate. The lock's planned size (66,000) allows 99,000 after synthesis, which this meets.
 - A trial global route on an earlier netlist overflowed in the SRAM columns (run P1). The floorplan around the bank channels still has to be fixed.
-- Clock tree with the skew schedule, routing, GDS, scan stitching and the whole sign-off run in both modes are not done. Neither are the project's own scripts for the clock targets, hold-buffer area and the scan shift simulation.
+- Clock tree with the skew schedule, routing, GDS and the whole sign-off run in both modes are not done. The clock tree and global route stages (`flow/cts.tcl`, `flow/route_global.tcl`) exist but have not yet given a result that meets the targets. The clock target script (`scripts/check_clock_targets.tcl`) runs, and fails as it must on the database before the tree. The hold-buffer area script is not written.
 - Four mutants survive (28 of 30 and 18 of 20 are caught, above the bars). None of them changes an output for legal inputs: a write-through read of the SRAM that no register takes, an SRAM enable in an idle slot, the commit clear bit that every commit rewrites, and the first stage of the commit request synchronizer without reset, which the minimum reset width makes invisible. They are listed here rather than answered by a test, because no test at the ports can see them.
 
 ## Layout of the repository
