@@ -22,14 +22,18 @@ export SOUTH_SAMPLE_SPAN SOUTH_CLOCK_SPAN SOUTH_BEAM_SPAN WEST_SPAN_MARGIN PIN_L
 export SCAN_CHAINS STRAP_WIDTH STRAP_PITCH SRAM_STRIPE_WIDTH SRAM_STRIPE_PITCH
 export SIGNAL_LAYERS PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_SLACK_MARGIN TNS_END_PERCENT
 export LANE_REGISTERS ACCUMULATOR_REGISTERS
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTANCE CTS_SKEW_TARGET SRAM_CLOCK_LEAD SMP_CLOCK_LAG HOLD_SLACK_MARGIN
+export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS
 
-.PHONY: function xcheck reset-use all synth floorplan place test ci ci-flow clean FORCE
+.PHONY: function xcheck reset-use all synth floorplan place cts route_global test ci ci-flow clean FORCE
 
 all: place
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_4_pdn.odb
 place: $(REPORTS)/place_summary.txt $(REPORTS)/place.png $(REPORTS)/place_check.txt
+cts: $(REPORTS)/cts_summary.txt
+route_global: $(REPORTS)/congestion.txt
 
 # STAMPS
 # A stage reruns when the hash of its inputs and settings changes, not when a date moves.
@@ -61,6 +65,12 @@ $(STAMPS)/place_global: $(BUILD)/1_4_pdn.odb FORCE
 $(STAMPS)/place_detail: $(BUILD)/2_1_place_global.odb FORCE
 	$(call stamp,$< flow/place_detail.tcl $(TIMING),SIGNAL_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT)
 
+$(STAMPS)/cts: $(BUILD)/2_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(TIMING),SIGNAL_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTANCE CTS_SKEW_TARGET SRAM_CLOCK_LEAD SMP_CLOCK_LAG)
+
+$(STAMPS)/route_global: $(BUILD)/3_cts.odb FORCE
+	$(call stamp,$< flow/route_global.tcl $(TIMING),SIGNAL_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS)
+
 $(STAMPS)/report_place: $(BUILD)/2_place.odb FORCE
 	$(call stamp,$< flow/report_place.tcl $(TIMING),SRAM SIGNAL_LAYERS LANE_REGISTERS ACCUMULATOR_REGISTERS)
 
@@ -88,6 +98,12 @@ $(BUILD)/2_1_place_global.odb: $(STAMPS)/place_global
 $(BUILD)/2_place.odb: $(STAMPS)/place_detail
 	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(LOGS)/place_detail.log
 
+$(BUILD)/3_cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(BUILD)/4_1_route_global.odb: $(STAMPS)/route_global
+	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(LOGS)/route_global.log
+
 # REPORTS
 $(REPORTS)/place_paths.tsv: $(STAMPS)/report_place
 	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(LOGS)/report_place.log
@@ -102,6 +118,38 @@ $(REPORTS)/place_check.txt: $(BUILD)/2_place.odb flow/check_placed.tcl scripts/c
 	CHECK_DB=$< CHECK_LEGAL=1 $(OPENROAD) flow/check_placed.tcl 2>&1 | tee $(LOGS)/check_place.log
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --legal \
 	  --floorplan $(BUILD)/1_1_floorplan.def --placed $(BUILD)/2_place.def $(TECH_LEF) $(CELL_LEFS) | tee $@
+
+$(REPORTS)/cts_summary.txt: $(BUILD)/3_cts.odb scripts/report_cts.tcl
+	$(OPENROAD) scripts/report_cts.tcl 2>&1 | tee $(LOGS)/report_cts.log
+
+# The summary fails on any overflow. The picture is kept for the diagnosis.
+$(REPORTS)/congestion.txt: $(BUILD)/4_1_route_global.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --log $(REPORTS)/route_global.log --guides $(BUILD)/4_1_route_global.guide \
+	  --def $(BUILD)/2_place.def --macro $(SRAM) --macro-lef $(filter %/$(SRAM).lef,$(CELL_LEFS)) \
+	  --pitch $(TRACK_X_PITCH) $(TRACK_Y_PITCH) --out $(REPORTS)/congestion.png | tee $@
+
+# SCAN
+# Chains are stitched on the placed database. scan-fail-demo passes only when the shift
+# simulation fails on a copy with chains 0 and 1 swapped and chain 7 cut.
+.PHONY: scan_stitch scan_sim scan-fail-demo
+
+scan_stitch: $(BUILD)/2_3_scan_stitch.odb
+
+$(STAMPS)/scan_stitch: $(BUILD)/2_place.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl $(TIMING),SCAN_CHAINS SIGNAL_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT)
+
+$(BUILD)/2_3_scan_stitch.odb: $(STAMPS)/scan_stitch
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/scan_stitch.log
+
+scan_sim: $(BUILD)/2_3_scan_stitch.odb
+	NUM_THREADS=$(NUM_THREADS) scripts/scan_shift.sh $< $(REPORTS)/scan_chains.txt $(BUILD)/scan_sim
+
+scan-fail-demo: $(BUILD)/2_3_scan_stitch.odb
+	$(OPENROAD) tests/scan/break_chains.tcl
+	! NUM_THREADS=$(NUM_THREADS) scripts/scan_shift.sh $(BUILD)/scan_fail/netlist.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_fail
+	grep -q '^SCAN SHIFT FAIL: 3 of 8 chains' $(BUILD)/scan_fail/shift.log
+	for chain in 0 1 7; do grep -q "^chain $$chain: pattern never returned" $(BUILD)/scan_fail/shift.log; done
 
 # CI
 test:

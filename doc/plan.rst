@@ -231,8 +231,8 @@ The first synthesis fixed the sizes below (run P2 in the run table). ``LANES`` i
      - 2683.20 x 1697.22 um
      - core plus 20.16 um (x) and 22.68 um (y) for the power ring, on the site and row grids
    * - bank channel
-     - 71.82 um (19 rows)
-     - read register, write buffer, address and tag registers of two banks along the 784 um pin edge
+     - 132.3 um (35 rows)
+     - 350 to 406 nets of two banks leave each channel through its spine-side mouth, which needs about 530 horizontal tracks on Metal3 and Metal5. 19 rows gave about 290 and overflowed
    * - spine
      - about 1,040 um
      - core width less two SRAM columns and their halos
@@ -271,4 +271,4 @@ Placed timing with ideal clocks (run P2) leaves the SRAM read side 0.52 ns and t
      - about 0.96 ns
      - unscheduled
 
-The achieved latencies on extracted parasitics, each within 0.15 ns of its own plan, are added to this table when the tree is built.
+The first tree (run C1, estimated parasitics, not yet on extracted ones) achieved a lead of 0.852 to 0.895 ns at the slow corner and 0.372 to 0.412 ns at the fast corner, with SRAM latencies of 1.55 to 1.60 ns and 0.87 to 0.91 ns. The register mean came out at 2.45 ns (slow) and 1.28 ns (fast) rather than the planned 2.0 ns, so the SRAM latencies sit about 0.45 ns above their plan while the leads are on plan. The table is final only when these figures come from extracted parasitics.

@@ -28,7 +28,10 @@ CORE_UTILIZATION := 0.53
 CORE_ASPECT      := 1.6
 # x and y: 42 sites and 6 rows, so the core origin lies on the site, row and track grids.
 CORE_MARGIN      := 20.16 22.68
-CHANNEL_HEIGHT   := 71.82
+# Each bank channel is open at the spine end only, so the nets between its two banks and the
+# spine (350 to 400 a channel) pass its mouth on Metal3 and Metal5. At 19 rows the mouth holds
+# about 290 tracks and global routing overflowed there. 35 rows hold about 530.
+CHANNEL_HEIGHT   := 132.3
 MACRO_GAP        := 11.34
 MACRO_HALO       := 5.04
 CHANNEL_MOUTH    := 40
@@ -58,6 +61,27 @@ PLACE_DENSITY        := 0.65
 GPL_TIMING_DRIVEN    := 1
 SETUP_SLACK_MARGIN   := 0.0
 TNS_END_PERCENT      := 100
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on clock nets, for leaf and clock gate clusters alike.
+# Buffers 400 um apart gave the lowest insertion. Closer spacing adds stages, and 500 um left
+# level buffers with a fanout of 16.
+CTS_CLUSTER_SIZE     := 8
+CTS_CLUSTER_DIAMETER := 200
+CTS_BUF_DISTANCE     := 400
+# Root wires, the SRAM branch and the clk_smp delay, which carry no sinks on the way.
+CLOCK_TRUNK_DISTANCE := 600
+# Spread of clk_core register latency left after trimming. The register mean then sits close
+# to the latest sink, and the SRAM lead is counted from that mean.
+CTS_SKEW_TARGET      := 0.3
+# SRAM clock lead on the register mean, ns at the slow and the fast corner.
+SRAM_CLOCK_LEAD      := 0.9 0.43
+SMP_CLOCK_LAG        := 0.1
+HOLD_SLACK_MARGIN    := 0.05
+
+# GLOBAL ROUTE
+ROUTE_LAYER_ADJUSTMENT      := Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05
+ROUTE_CONGESTION_ITERATIONS := 50
 
 # REPORTS
 LANE_REGISTERS        := *.u_lane.*_reg

@@ -46,6 +46,26 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - not run
      - not run
      - 2,313,556 (synthesis), 2,682,641 placed
+   * - C1
+     - 7aef476
+     - clock tree, global route
+     - 91,276
+     - -0.691 (after tree)
+     - -6.632
+     - -0.007 (after tree)
+     - 0
+     - not run
+     - 2,197,433 cells and 745,444 macros
+   * - P4
+     - 15eb732
+     - detailed placement, 132.3 um channels
+     - 90,738
+     - +0.012
+     - 0.000
+     - -0.189
+     - not run
+     - not run
+     - 2,674,144 placed
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -79,3 +99,5 @@ Records
 * P1: first placement of the full tile. Its worst lane path and the trial global route.
 * P2: window chain and cheaper taps. The placed result that closes placement timing.
 * P3: hold match off the window chain. Placement timing met with ideal clocks.
+* C1: clock tree and global route, first pass. Wider channels remove the overflow, the skew schedule is built, setup after the tree is still short.
+* P4: wide bank channels with the new lane. Placement timing met on the floorplan that routes.

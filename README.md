@@ -4,13 +4,13 @@
 
 ![placed tile](runs/placed-small.png)
 
-The picture is the placed tile of run P2 (run P3 looks the same): two SRAM columns against the north-west and north-east corners with their bank channels, the logic spine between them, and the sample pins along the south edge.
+The picture is the placed tile of run P4: two SRAM columns against the north-west and north-east corners with their bank channels, the logic spine between them, and the sample pins along the south edge.
 
 **Status: not signed off.** The RTL, testbench, constraints, the flow through detailed placement and scan stitching are in place, and placement timing is met with ideal clocks. The clock tree, routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets and results
 
-Figures are from RTL commit 15eb732: bench figures from `signoff run --only lock,design,bench,coverage,mutants`, layout figures from run P3 in the run table (`runs/runs.rst`), made with the flow settings of commit 8d9273d.
+Figures are from RTL commit 15eb732: bench figures from `signoff run --only lock,design,bench,coverage,mutants`, layout figures from run P4 in the run table (`runs/runs.rst`), clock figures from run C1 (estimated parasitics, older RTL 7aef476).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -20,18 +20,18 @@ Figures are from RTL commit 15eb732: bench figures from `signoff run --only lock
 | Bench runs | all pass | 12 of 12 | signoff bench |
 | Coverage, lines and branches | 90 % | 100 % and 99.6 % | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
-| Cells | about 33,000 planned | 90,738 | synthesis, P3 |
-| Macro area | 745,000 to 746,000 um2 | 745,444 um2 | floorplan, P3 |
-| Starting utilization | 53 % | 53.00 % | floorplan, P3 |
-| Outline | 1.6:1, long edge south | 2642.88 x 1651.86 um core | floorplan, P3 |
-| Setup at the slow corner, clk_core 7.142 ns | no negative slack | +0.016 ns, ideal clocks | detailed placement, P3 |
-| Hold at the fast corner | no negative slack | not built (needs the clock tree) | |
-| Sample input delay 25 ns, beam output delay 3.2 ns, APB 16 ns | met | 1.235 ns (inputs) and 2.433 ns (outputs) worst port slack, ideal clocks | detailed placement, P3 |
-| clk_core insertion delay | 2.7 ns or less | not built | |
-| clk_core skew, unscheduled sinks | 0.6 ns or less | not built | |
-| clk_smp skew and offset to clk_core at the transfer | 0.5 ns or less | not built | |
-| Scheduled offsets | within 0.15 ns of plan | not built | |
-| Hold buffers | 8 % of cell area or less | not built | |
+| Cells | about 33,000 planned | 90,738 | synthesis, P4 |
+| Macro area | 745,000 to 746,000 um2 | 745,444 um2 | floorplan, P4 |
+| Starting utilization | 53 % | 53.00 % | floorplan, P4 |
+| Outline | 1.6:1, long edge south | 2642.88 x 1651.86 um core | floorplan, P4 |
+| Setup at the slow corner, clk_core 7.142 ns | no negative slack | +0.012 ns with ideal clocks (P4); -0.691 ns after the tree (C1) | P4, C1 |
+| Hold at the fast corner | no negative slack | -0.007 ns after the tree | C1 |
+| Sample input delay 25 ns, beam output delay 3.2 ns, APB 16 ns | met | 0.347 ns (inputs) and 2.630 ns (outputs) worst port slack, ideal clocks | P4 |
+| clk_core insertion delay | 2.7 ns or less | 2.849 ns worst sink at the slow corner, 1.47 ns at the fast corner (missed) | C1, clock target script |
+| clk_core skew, unscheduled sinks | 0.6 ns or less | 0.345 ns slow, 0.289 ns fast | C1 |
+| clk_smp skew and offset to clk_core at the transfer | 0.5 ns or less | skew 0.163 ns, worst pair 0.397 ns slow | C1 |
+| Scheduled offsets | within 0.15 ns of plan | SRAM lead 0.852 to 0.895 ns (plan 0.9) slow, 0.372 to 0.412 ns (plan 0.43) fast | C1, estimated parasitics |
+| Hold buffers | 8 % of cell area or less | 0.80 % | C1 |
 | Signal layers | Metal1 to Metal5 | set in the flow, not routed yet | |
 | Scan | eight chains, one domain each | stitched, 2,933 to 2,934 flops on the six clk_core chains, 326 on clk_smp, 725 on pclk; shift simulation passes on every chain | `make scan_sim` on the stitched placement of RTL 7aef476 |
 | Static IR drop | 3 % per rail or less | not run | |
@@ -40,8 +40,8 @@ Figures are from RTL commit 15eb732: bench figures from `signoff run --only lock
 ## Open items
 
 - The tile is 90,738 cells against the 33,000 of the first estimate. The lock's planned size (66,000) allows 99,000 after synthesis, which this meets.
-- A trial global route on an earlier netlist overflowed in the SRAM columns (run P1). The floorplan around the bank channels still has to be fixed.
-- Clock tree with the skew schedule, routing, GDS and the whole sign-off run in both modes are not done. The clock tree and global route stages (`flow/cts.tcl`, `flow/route_global.tcl`) exist but have not yet given a result that meets the targets. The clock target script (`scripts/check_clock_targets.tcl`) runs, and fails as it must on the database before the tree. The hold-buffer area script is not written.
+- Global routing has no overflow after the channels were widened to 132.3 um (run C1), but the clock tree and global route have not been repeated on the current RTL and floorplan (run P4).
+- Clock tree with the skew schedule, routing, GDS and the whole sign-off run in both modes are not done. The clock tree and global route stages (`flow/cts.tcl`, `flow/route_global.tcl`) give a tree with the planned SRAM lead, but setup after the tree is -0.691 ns and -4.769 ns on global-route parasitics (run C1), and the worst clk_core sink is 0.15 ns over its limit. The tree still reads the placement before scan stitching. The clock target script (`scripts/check_clock_targets.tcl`) runs, and fails as it must on the database before the tree.
 - Four mutants survive (28 of 30 and 18 of 20 are caught, above the bars). None of them changes an output for legal inputs: a write-through read of the SRAM that no register takes, an SRAM enable in an idle slot, the commit clear bit that every commit rewrites, and the first stage of the commit request synchronizer without reset, which the minimum reset width makes invisible. They are listed here rather than answered by a test, because no test at the ports can see them.
 
 ## Layout of the repository
