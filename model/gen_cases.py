@@ -296,7 +296,7 @@ class Case:
         return results
 
 
-# STEERING HELPERS
+# STEERING BUILDERS
 def uniform(base=0, focus=0, row=0, col=0, reference=(0, 0), elements=ALL_ELEMENTS, beams=ALL_BEAMS):
     steering = Steering()
     steering.reference = reference

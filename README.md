@@ -10,7 +10,7 @@ The picture is the placed tile of run P4: two SRAM columns against the north-wes
 
 ## Targets and results
 
-Figures are from RTL commit 15eb732: bench figures from `signoff run --only lock,design,bench,coverage,mutants`, layout figures from run P4 in the run table (`runs/runs.rst`), clock figures from run C1 (estimated parasitics, older RTL 7aef476).
+Figures are from RTL commit 15eb732: bench figures from `signoff run --only lock,design,bench,coverage,mutants`, layout figures from run P4 in the run table (Runs, kept in runs/), clock figures from run C1 (estimated parasitics, older RTL 7aef476).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
