@@ -22,18 +22,21 @@ export SOUTH_SAMPLE_SPAN SOUTH_CLOCK_SPAN SOUTH_BEAM_SPAN WEST_SPAN_MARGIN PIN_L
 export SCAN_CHAINS STRAP_WIDTH STRAP_PITCH SRAM_STRIPE_WIDTH SRAM_STRIPE_PITCH
 export SIGNAL_LAYERS PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_SLACK_MARGIN TNS_END_PERCENT
 export LANE_REGISTERS ACCUMULATOR_REGISTERS
-export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTANCE CTS_SKEW_TARGET SRAM_CLOCK_LEAD SMP_CLOCK_LAG HOLD_SLACK_MARGIN
-export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTANCE SRAM_BRANCH_DISTANCE CTS_SKEW_TARGET SRAM_CLOCK_LEAD SMP_CLOCK_LAG HOLD_SLACK_MARGIN
+export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS CLOCK_LAYERS RCX_RULES
 
-.PHONY: function xcheck reset-use all synth floorplan place cts route_global test ci ci-flow clean FORCE
+.PHONY: function xcheck reset-use all synth floorplan place cts route_global route final gds test ci ci-flow clean FORCE
 
-all: place
+all: gds
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_4_pdn.odb
 place: $(REPORTS)/place_summary.txt $(REPORTS)/place.png $(REPORTS)/place_check.txt
 cts: $(REPORTS)/cts_summary.txt
 route_global: $(REPORTS)/congestion.txt
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds $(REPORTS)/final.png
 
 # STAMPS
 # A stage reruns when the hash of its inputs and settings changes, not when a date moves.
@@ -65,48 +68,76 @@ $(STAMPS)/place_global: $(BUILD)/1_4_pdn.odb FORCE
 $(STAMPS)/place_detail: $(BUILD)/2_1_place_global.odb FORCE
 	$(call stamp,$< flow/place_detail.tcl $(TIMING),SIGNAL_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT)
 
-$(STAMPS)/cts: $(BUILD)/2_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(TIMING),SIGNAL_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTANCE CTS_SKEW_TARGET SRAM_CLOCK_LEAD SMP_CLOCK_LAG)
+$(STAMPS)/cts: $(BUILD)/2_3_scan_stitch.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/repair.tcl flow/clock_wires.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTANCE SRAM_BRANCH_DISTANCE CTS_SKEW_TARGET SRAM_CLOCK_LEAD SMP_CLOCK_LAG)
 
 $(STAMPS)/route_global: $(BUILD)/3_cts.odb FORCE
-	$(call stamp,$< flow/route_global.tcl $(TIMING),SIGNAL_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS)
+	$(call stamp,$< flow/route_global.tcl flow/repair.tcl flow/clock_wires.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN ANTENNA_RATIO_MARGIN FILL_CELLS)
+
+$(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
+	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS NUM_THREADS)
+
+$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< flow/final.tcl $(TIMING) $(RCX_RULES),)
+
+$(STAMPS)/gds: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def scripts/def2gds.py $(STREAM_MAP) $(KIT_GDS) $(TECH_LEF) $(CELL_LEFS),DESIGN)
 
 $(STAMPS)/report_place: $(BUILD)/2_place.odb FORCE
 	$(call stamp,$< flow/report_place.tcl $(TIMING),SRAM SIGNAL_LAYERS LANE_REGISTERS ACCUMULATOR_REGISTERS)
 
 # STAGES
+# OpenROAD reads its script file while it runs, so each stage runs a copy of it: an edit of
+# the script during a run then cannot change the run.
+define openroad_stage
+	@mkdir -p $(LOGS) $(BUILD)/scripts
+	cp $(1) $(BUILD)/scripts/$(notdir $(1))
+	$(OPENROAD) $(BUILD)/scripts/$(notdir $(1)) 2>&1 | tee $(LOGS)/$(2).log
+endef
+
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	TMPDIR=/tmp yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null
 	@tail -n 1 $(REPORTS)/synth_stat.txt
 
 $(BUILD)/1_1_floorplan.odb: $(STAMPS)/floorplan
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+	$(call openroad_stage,flow/floorplan.tcl,floorplan)
 
 $(BUILD)/1_2_pins.odb: $(STAMPS)/pins
-	$(OPENROAD) flow/pins.tcl 2>&1 | tee $(LOGS)/pins.log
+	$(call openroad_stage,flow/pins.tcl,pins)
 
 $(BUILD)/1_3_scan.odb: $(STAMPS)/scan
-	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
+	$(call openroad_stage,flow/scan.tcl,scan)
 
 $(BUILD)/1_4_pdn.odb: $(STAMPS)/pdn
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
+	$(call openroad_stage,flow/pdn.tcl,pdn)
 
 $(BUILD)/2_1_place_global.odb: $(STAMPS)/place_global
-	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(LOGS)/place_global.log
+	$(call openroad_stage,flow/place_global.tcl,place_global)
 
 $(BUILD)/2_place.odb: $(STAMPS)/place_detail
-	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(LOGS)/place_detail.log
+	$(call openroad_stage,flow/place_detail.tcl,place_detail)
 
 $(BUILD)/3_cts.odb: $(STAMPS)/cts
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+	$(call openroad_stage,flow/cts.tcl,cts)
 
 $(BUILD)/4_1_route_global.odb: $(STAMPS)/route_global
-	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(LOGS)/route_global.log
+	$(call openroad_stage,flow/route_global.tcl,route_global)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route_detail
+	$(call openroad_stage,flow/route_detail.tcl,route_detail)
+
+# final.def, final.v, final.lef and the SPEF of each corner come with the database.
+$(BUILD)/final.odb: $(STAMPS)/final
+	$(call openroad_stage,flow/final.tcl,final)
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	$(KLAYOUT_PYTHON) scripts/def2gds.py --def $(BUILD)/final.def --top $(DESIGN) --map $(STREAM_MAP) \
+	  --gds $(KIT_GDS) --out $@ $(TECH_LEF) $(CELL_LEFS) 2>&1 | tee $(LOGS)/gds.log
 
 # REPORTS
 $(REPORTS)/place_paths.tsv: $(STAMPS)/report_place
-	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(LOGS)/report_place.log
+	$(call openroad_stage,flow/report_place.tcl,report_place)
 
 $(REPORTS)/place_summary.txt: $(REPORTS)/place_paths.tsv scripts/place_summary.py
 	$(PYTHON) scripts/place_summary.py $< $(REPORTS)/place_area.txt | tee $@
@@ -122,9 +153,12 @@ $(REPORTS)/place_check.txt: $(BUILD)/2_place.odb flow/check_placed.tcl scripts/c
 $(REPORTS)/cts_summary.txt: $(BUILD)/3_cts.odb scripts/report_cts.tcl
 	$(OPENROAD) scripts/report_cts.tcl 2>&1 | tee $(LOGS)/report_cts.log
 
+$(REPORTS)/final.png: $(BUILD)/final.odb scripts/layout_png.py
+	$(KLAYOUT_PYTHON) scripts/layout_png.py --routed --def $(BUILD)/final.def --out $@ $(TECH_LEF) $(CELL_LEFS)
+
 # The summary fails on any overflow. The picture is kept for the diagnosis.
 $(REPORTS)/congestion.txt: $(BUILD)/4_1_route_global.odb scripts/congestion_map.py
-	$(PYTHON) scripts/congestion_map.py --log $(REPORTS)/route_global.log --guides $(BUILD)/4_1_route_global.guide \
+	$(PYTHON) scripts/congestion_map.py --log $(LOGS)/route_global.log --guides $(BUILD)/4_1_route_global.guide \
 	  --def $(BUILD)/2_place.def --macro $(SRAM) --macro-lef $(filter %/$(SRAM).lef,$(CELL_LEFS)) \
 	  --pitch $(TRACK_X_PITCH) $(TRACK_Y_PITCH) --out $(REPORTS)/congestion.png | tee $@
 
@@ -140,7 +174,7 @@ $(STAMPS)/scan_stitch: $(BUILD)/2_place.odb FORCE
 
 $(BUILD)/2_3_scan_stitch.odb: $(STAMPS)/scan_stitch
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/scan_stitch.log
+	$(call openroad_stage,flow/scan_stitch.tcl,scan_stitch)
 
 scan_sim: $(BUILD)/2_3_scan_stitch.odb
 	NUM_THREADS=$(NUM_THREADS) scripts/scan_shift.sh $< $(REPORTS)/scan_chains.txt $(BUILD)/scan_sim
@@ -150,6 +184,54 @@ scan-fail-demo: $(BUILD)/2_3_scan_stitch.odb
 	! NUM_THREADS=$(NUM_THREADS) scripts/scan_shift.sh $(BUILD)/scan_fail/netlist.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_fail
 	grep -q '^SCAN SHIFT FAIL: 3 of 8 chains' $(BUILD)/scan_fail/shift.log
 	for chain in 0 1 7; do grep -q "^chain $$chain: pattern never returned" $(BUILD)/scan_fail/shift.log; done
+
+# PROJECT CHECKS ON THE FINAL DATABASE
+# Clock, skew-schedule and hold-buffer targets at each corner on the extracted parasitics, the
+# shift of every chain through the final netlist, and the floorplan targets on the final DEF.
+.PHONY: clock-targets clock-targets-fail-demo scan_sim_final floorplan-final project-checks signoff
+
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+$(REPORTS)/clock_targets_%.txt: $(BUILD)/final.odb scripts/check_clock_targets.tcl $(FUNC_SDC)
+	CHECK_DB=$< CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" CHECK_SDC=$(FUNC_SDC) \
+	  CHECK_SPEF=$(BUILD)/final_$*.spef CHECK_REPORT=$@.new $(OPENROAD) scripts/check_clock_targets.tcl \
+	  2>&1 | tee $(LOGS)/clock_targets_$*.log
+	mv $@.new $@
+
+clock-targets: $(REPORTS)/clock_targets_slow.txt $(REPORTS)/clock_targets_fast.txt
+
+# Passes only when the check fails on the database before the clock tree.
+clock-targets-fail-demo: $(BUILD)/2_3_scan_stitch.odb
+	! CHECK_DB=$< CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC=$(FUNC_SDC) CHECK_ESTIMATE=1 \
+	  CHECK_REPORT=$(BUILD)/clock_targets_fail.txt $(OPENROAD) scripts/check_clock_targets.tcl > $(LOGS)/clock_targets_fail.log 2>&1
+	grep -q '^check_clock_targets: FAIL' $(LOGS)/clock_targets_fail.log
+
+scan_sim_final: $(BUILD)/final.odb
+	NUM_THREADS=$(NUM_THREADS) scripts/scan_shift.sh $(BUILD)/final_logic.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_sim_final
+
+floorplan-final: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk \
+	  --floorplan $(BUILD)/1_1_floorplan.def --placed $(BUILD)/final.def $(TECH_LEF) $(CELL_LEFS) | tee $(REPORTS)/floorplan_final.txt
+
+# The feed points in the sign-off configuration are generated from the final grid. The check
+# fails when the committed file differs from what the grid gives; power-sources rewrites it.
+.PHONY: power-sources power-sources-check
+power-sources: $(BUILD)/final.odb
+	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final.def --pitch $(CHIP_TOPMETAL2_PITCH) --out signoff/$(DESIGN).power.toml
+
+power-sources-check: $(BUILD)/final.odb
+	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final.def --pitch $(CHIP_TOPMETAL2_PITCH) --out $(BUILD)/power_sources.toml
+	diff -q signoff/$(DESIGN).power.toml $(BUILD)/power_sources.toml
+
+project-checks: clock-targets scan_sim_final floorplan-final power-sources-check
+
+# The whole sign-off on the final database, then the project's own checks. Both always run;
+# the target fails when either does.
+signoff: $(BUILD)/final.gds power-sources-check
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/full -j $(NUM_THREADS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
 
 # CI
 test:
@@ -180,3 +262,8 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# A diagnosis script in the flow's environment: make openroad-script SCRIPT=path.tcl
+.PHONY: openroad-script
+openroad-script:
+	$(OPENROAD) $(SCRIPT)

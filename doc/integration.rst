@@ -9,6 +9,7 @@ Placement and pins
 * The south edge carries, west to east: ``smp_data`` by element (subaperture A row by row, then B, element 0 westmost), ``smp_valid``, ``clk_smp`` and ``rst_smp_n``, ``clk_core`` and ``rst_core_n``, then the beam outputs in the sum chain's bit order (``beam_valid``, ``beam_index``, ``beam_miss``, ``beam_a``, ``beam_b``, each bus LSB first).
 * The west edge carries APB and scan.
 * Signals use Metal1 to Metal5 only. The block's supply pins are TopMetal1 straps. TopMetal2 is free for the chip, which must feed the straps from its own TopMetal2 grid.
+* The block's TopMetal1 straps run north-south, 2.2 um wide, with one VDD and one VSS strap in every 75.6 um. The chip's TopMetal2 grid is taken to run east-west with one VDD and one VSS strap in every 151.2 um, VDD a quarter pitch and VSS three quarters of a pitch above the core's lower edge, and a via array at every crossing with a strap of the same net. The block's static IR drop (limit 3 % per rail) is judged with the supply fed at those crossings only; the chip's own drop down to TopMetal2 comes on top.
 
 Clocks
 ------

@@ -1,10 +1,11 @@
 set build $::env(BUILD)
 
 source flow/libs.tcl
-read_db $build/2_place.odb
+read_db $build/2_3_scan_stitch.odb
 source $::env(RC_TCL)
+source flow/clock_wires.tcl
 read_constraints $::env(FUNC_SDC)
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -214,12 +215,16 @@ proc add_buffer {name input location} {
   return $output
 }
 
-# Buffers every CLOCK_TRUNK_DISTANCE along a straight run, the last one at the end.
+# Buffers every SRAM_BRANCH_DISTANCE along a straight run, the last one at the end. A run of
+# under a micron adds nothing.
 proc run_to {net from to prefix} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil($length / $::env(CLOCK_TRUNK_DISTANCE))))}]
+  if {$length < 1.0} {
+    return $net
+  }
+  set steps [expr {max(1, int(ceil($length / $::env(SRAM_BRANCH_DISTANCE))))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set part [expr {double($step) / $steps}]
     set net [add_buffer ${prefix}_$step $net [list [expr {$x0 + ($x1 - $x0) * $part}] [expr {$y0 + ($y1 - $y0) * $part}]]]
@@ -315,26 +320,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# REBUFFER CHAINS
-# Setup repair strings rebuffer cells in series on some paths and then gives up on them
-# (58 in a row on one focus accumulator path, a dozen on a lane path after placement).
-# Every cell of such a chain but the last is removed. An empty name list would make
-# remove_buffers strip every buffer, the clock tree too.
-proc remove_rebuffer_chains {} {
-  set names {}
-  foreach cell [get_cells -quiet rebuffer*] {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [[lindex $loads 0] instance]]]} {
-      lappend names [get_full_name $cell]
-    }
-  }
-  puts "removing [llength $names] chained rebuffer cells"
-  if {[llength $names]} {
-    remove_buffers {*}$names
-  }
-  estimate_parasitics -placement
-}
+source flow/repair.tcl
+set ::parasitics_source -placement
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired against the slow one and hold against the fast one.

@@ -2,40 +2,93 @@ set build $::env(BUILD)
 set reports $build/reports
 
 source flow/libs.tcl
+source flow/repair.tcl
 read_db $build/3_cts.odb
 source $::env(RC_TCL)
+source flow/clock_wires.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # ROUTING RESOURCES
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+proc slack_line {label} {
+  puts [format "%s: setup WNS slow %.3f ns, TNS %.3f ns; hold WNS fast %.3f ns, TNS %.3f ns" $label \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+}
+
 # GLOBAL ROUTE
 # Overflow does not stop the stage, so the congestion report and picture are written anyway.
-# The summary fails the report target on any overflow.
+# The summary fails the report target on any overflow. The stage's log holds every congestion
+# table of the stage, the last one after the repairs below.
 file mkdir $reports
-utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/congestion.rpt -verbose
-set log [utl::teeStringEnd]
-set report [open $reports/route_global.log w]
-puts $report $log
-close $report
-write_guides $build/4_1_route_global.guide
 
 # TIMING ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
-utl::redirectFileBegin $reports/route_global_timing.txt
-puts [format "setup WNS slow %.3f ns, TNS %.3f ns" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
-puts [format "hold WNS fast %.3f ns, TNS %.3f ns" [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+set ::parasitics_source -global_routing
+slack_line "after global route"
+utl::redirectFileBegin $reports/route_global_before_repair.txt
+slack_line "after global route"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -digits 3
+utl::redirectFileEnd
+
+# REPAIR
+# Slew, capacitance and fanout first, then setup at the slow corner and hold at the fast one,
+# each followed by legalization and a reroute of the nets that moved.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+slack_line "after electrical repair"
+
+remove_rebuffer_chains
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffering
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+slack_line "after timing repair"
+
+# ANTENNAS
+# Diodes go in where the guides would break the technology LEF's ratios, with a margin,
+# since detailed routes run longer than their guides.
+global_route -start_incremental
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt
+check_placement -verbose
+
+# FILL
+# Plain fill cells only: the kit's decap cells break rule M1.b. Placed before detailed
+# routing, they leave the router nothing to avoid later.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_guides $build/4_1_route_global.guide
+
+estimate_parasitics -global_routing
+utl::redirectFileBegin $reports/route_global_timing.txt
+slack_line "end of stage"
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_design_area
 
 write_db $build/4_1_route_global.odb

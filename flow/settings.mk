@@ -16,6 +16,9 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 RC_TCL    := $(PLATFORM)/setRC.tcl
+RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
+STREAM_MAP := $(PLATFORM)/sg13g2.map
+KIT_GDS   := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
 FUNC_SDC  := constraints/mbf_tile_func.sdc
 
 # SYNTHESIS
@@ -54,9 +57,13 @@ STRAP_WIDTH        := 2.2
 STRAP_PITCH        := 75.6
 SRAM_STRIPE_WIDTH  := 2.2
 SRAM_STRIPE_PITCH  := 20.16
+# Pitch of the chip's TopMetal2 straps that feed the block, as the integration notes state.
+CHIP_TOPMETAL2_PITCH := 151.2
 
 # PLACEMENT
 SIGNAL_LAYERS        := Metal2-Metal5
+# Clock nets stay on the two thick upper layers, which global routing left 88 % free (run C1).
+CLOCK_LAYERS         := Metal4-Metal5
 PLACE_DENSITY        := 0.65
 GPL_TIMING_DRIVEN    := 1
 SETUP_SLACK_MARGIN   := 0.0
@@ -71,6 +78,9 @@ CTS_CLUSTER_DIAMETER := 200
 CTS_BUF_DISTANCE     := 400
 # Root wires, the SRAM branch and the clk_smp delay, which carry no sinks on the way.
 CLOCK_TRUNK_DISTANCE := 600
+# Buffer spacing on the SRAM branch. At 600 um its eight stages made the SRAMs lag their plan by
+# 0.23 ns at the slow corner, with no room for the delay that sets the lead (run R1).
+SRAM_BRANCH_DISTANCE := 1200
 # Spread of clk_core register latency left after trimming. The register mean then sits close
 # to the latest sink, and the SRAM lead is counted from that mean.
 CTS_SKEW_TARGET      := 0.3
@@ -82,6 +92,15 @@ HOLD_SLACK_MARGIN    := 0.05
 # GLOBAL ROUTE
 ROUTE_LAYER_ADJUSTMENT      := Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05
 ROUTE_CONGESTION_ITERATIONS := 50
+ANTENNA_RATIO_MARGIN        := 30
+
+# DETAILED ROUTE
+# Rounds of diode repair and rerouting after the first detailed route.
+ANTENNA_ROUNDS := 3
+
+# FILL
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # REPORTS
 LANE_REGISTERS        := *.u_lane.*_reg

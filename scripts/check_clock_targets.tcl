@@ -1,6 +1,7 @@
 # Clock targets that sign-off does not measure, at one corner per session:
 # insertion delay, skew of unscheduled sinks, clk_smp skew and its offset to the
-# transfer registers, and the SRAM clock offsets against their per-corner plan.
+# transfer registers, the SRAM clock offsets against their per-corner plan, and the share of
+# standard-cell area taken by hold buffers.
 # Inputs come from the environment: CHECK_DB, CHECK_CORNER (slow or fast),
 # CHECK_LIBS, CHECK_SDC, CHECK_SPEF (or CHECK_ESTIMATE=1 before routing) and CHECK_REPORT.
 
@@ -13,6 +14,7 @@ set max_core_skew 0.6
 set max_smp_skew 0.5
 set max_transfer_offset 0.5
 set offset_tolerance 0.15
+set max_hold_pct 8.0
 set planned_offset [dict create slow -0.90 fast -0.43]
 set planned_latency [dict create slow 1.10 fast 0.53]
 
@@ -123,6 +125,27 @@ set transfer_min [tcl::mathfunc::min {*}$transfer_times]
 set transfer_max [tcl::mathfunc::max {*}$transfer_times]
 set worst_pair [expr {max(abs($smp_max - $transfer_min), abs($transfer_max - $smp_min))}]
 verdict "clk_smp to transfer registers, worst pair" $worst_pair "<= $max_transfer_offset" [expr {$worst_pair <= $max_transfer_offset}]
+
+# HOLD BUFFERS
+# Buffers that hold repair inserted (named hold*), against all standard cells but fill.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+if {$cell_area <= 0.0} {
+  error "check_clock_targets: no standard cells in $::env(CHECK_DB)"
+}
+set hold_pct [expr {100.0 * $hold_area / $cell_area}]
+verdict "hold buffers, % of standard-cell area" $hold_pct "<= $max_hold_pct" [expr {$hold_pct <= $max_hold_pct}]
 
 # REPORT
 set handle [open $report w]

@@ -20,12 +20,20 @@ STYLES = {
     "Metal3.PIN": (0x000000, 0x000000, 0),
 }
 
+# With --routed, the signal layers are drawn too, under the grid.
+ROUTED_STYLES = {
+    "Metal2": (0x6080d0, 0x6080d0, 0),
+    "Metal3": (0x50a050, 0x50a050, 0),
+    "Metal5": (0xb060c0, 0xb060c0, 0),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--routed", action="store_true", help="draw Metal2, Metal3 and Metal5 wiring too")
     parser.add_argument("lef", nargs="+", help="technology LEF first")
     args = parser.parse_args()
 
@@ -55,13 +63,14 @@ def main():
         macros.insert(instance.bbox())
     view.add_missing_layers()
     view.max_hier()
+    styles = dict(STYLES, **ROUTED_STYLES) if args.routed else STYLES
     layers = view.begin_layers()
     while not layers.at_end():
         node = layers.current()
         name = node.source.split()[0]
-        node.visible = name in STYLES
+        node.visible = name in styles
         if node.visible:
-            node.fill_color, node.frame_color, node.dither_pattern = STYLES[name]
+            node.fill_color, node.frame_color, node.dither_pattern = styles[name]
         layers.next()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")

@@ -1,4 +1,4 @@
-include = "signoff/mbf_tile.limits.toml"
+include = ["signoff/mbf_tile.limits.toml", "signoff/mbf_tile.power.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_smp"]]
 patience = 4
