@@ -150,7 +150,7 @@ $(REPORTS)/place_check.txt: $(BUILD)/2_place.odb flow/check_placed.tcl scripts/c
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --legal \
 	  --floorplan $(BUILD)/1_1_floorplan.def --placed $(BUILD)/2_place.def $(TECH_LEF) $(CELL_LEFS) | tee $@
 
-$(REPORTS)/cts_summary.txt: $(BUILD)/3_cts.odb scripts/report_cts.tcl
+$(REPORTS)/cts_summary.txt: $(BUILD)/3_cts.odb scripts/report_cts.tcl flow/clock_wires.tcl
 	$(OPENROAD) scripts/report_cts.tcl 2>&1 | tee $(LOGS)/report_cts.log
 
 $(REPORTS)/final.png: $(BUILD)/final.odb scripts/layout_png.py
@@ -184,6 +184,25 @@ scan-fail-demo: $(BUILD)/2_3_scan_stitch.odb
 	! NUM_THREADS=$(NUM_THREADS) scripts/scan_shift.sh $(BUILD)/scan_fail/netlist.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_fail
 	grep -q '^SCAN SHIFT FAIL: 3 of 8 chains' $(BUILD)/scan_fail/shift.log
 	for chain in 0 1 7; do grep -q "^chain $$chain: pattern never returned" $(BUILD)/scan_fail/shift.log; done
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, gate netlist without fill, SPEF and Liberty at each corner, and the SDC of
+# each mode, collected in $(BUILD)/views.
+.PHONY: views
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/timing_model.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+
+views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/final.lef $(VIEWS)/$(DESIGN).lef
+	cp $(BUILD)/final_logic.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/final_slow.spef $(VIEWS)/$(DESIGN)_slow.spef
+	cp $(BUILD)/final_fast.spef $(VIEWS)/$(DESIGN)_fast.spef
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # PROJECT CHECKS ON THE FINAL DATABASE
 # Clock, skew-schedule and hold-buffer targets at each corner on the extracted parasitics, the

@@ -4,6 +4,7 @@ set reports $build/reports
 source flow/libs.tcl
 read_db $build/3_cts.odb
 source $::env(RC_TCL)
+source flow/clock_wires.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
