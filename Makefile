@@ -78,7 +78,7 @@ $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
 	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS NUM_THREADS)
 
 $(STAMPS)/final: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/final.tcl $(TIMING) $(RCX_RULES),)
+	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(TIMING) $(RCX_RULES),)
 
 $(STAMPS)/gds: $(BUILD)/final.odb FORCE
 	$(call stamp,$(BUILD)/final.def scripts/def2gds.py $(STREAM_MAP) $(KIT_GDS) $(TECH_LEF) $(CELL_LEFS),DESIGN)

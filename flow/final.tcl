@@ -2,7 +2,9 @@ set build $::env(BUILD)
 set reports $build/reports
 
 source flow/libs.tcl
+source flow/net_names.tcl
 read_db $build/5_route.odb
+rename_nets_named_like_instances
 source $::env(RC_TCL)
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
