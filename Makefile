@@ -23,7 +23,7 @@ export SCAN_CHAINS STRAP_WIDTH STRAP_PITCH SRAM_STRIPE_WIDTH SRAM_STRIPE_PITCH
 export SIGNAL_LAYERS PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_SLACK_MARGIN TNS_END_PERCENT
 export LANE_REGISTERS ACCUMULATOR_REGISTERS
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTANCE SRAM_BRANCH_DISTANCE CTS_SKEW_TARGET SRAM_CLOCK_LEAD SMP_CLOCK_LAG HOLD_SLACK_MARGIN
-export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS CLOCK_LAYERS RCX_RULES
+export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS DETAIL_ROUTE_END_ITER FILL_CELLS CLOCK_LAYERS RCX_RULES
 
 .PHONY: function xcheck reset-use all synth floorplan place cts route_global route final gds test ci ci-flow clean FORCE
 
@@ -75,7 +75,7 @@ $(STAMPS)/route_global: $(BUILD)/3_cts.odb FORCE
 	$(call stamp,$< flow/route_global.tcl flow/repair.tcl flow/clock_wires.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN ANTENNA_RATIO_MARGIN FILL_CELLS)
 
 $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
-	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS NUM_THREADS)
+	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_THREADS DETAIL_ROUTE_END_ITER)
 
 $(STAMPS)/final: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(TIMING) $(RCX_RULES),)
@@ -89,10 +89,11 @@ $(STAMPS)/report_place: $(BUILD)/2_place.odb FORCE
 # STAGES
 # OpenROAD reads its script file while it runs, so each stage runs a copy of it: an edit of
 # the script during a run then cannot change the run.
+# A third argument gives the stage its own thread count.
 define openroad_stage
 	@mkdir -p $(LOGS) $(BUILD)/scripts
 	cp $(1) $(BUILD)/scripts/$(notdir $(1))
-	$(OPENROAD) $(BUILD)/scripts/$(notdir $(1)) 2>&1 | tee $(LOGS)/$(2).log
+	openroad -exit -no_init -threads $(if $(3),$(3),$(NUM_THREADS)) $(BUILD)/scripts/$(notdir $(1)) 2>&1 | tee $(LOGS)/$(2).log
 endef
 
 $(BUILD)/synth.v: $(STAMPS)/synth
@@ -125,7 +126,7 @@ $(BUILD)/4_1_route_global.odb: $(STAMPS)/route_global
 	$(call openroad_stage,flow/route_global.tcl,route_global)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route_detail
-	$(call openroad_stage,flow/route_detail.tcl,route_detail)
+	$(call openroad_stage,flow/route_detail.tcl,route_detail,$(ROUTE_THREADS))
 
 # final.def, final.v, final.lef and the SPEF of each corner come with the database.
 $(BUILD)/final.odb: $(STAMPS)/final

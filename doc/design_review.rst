@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through it. A second set of cases was found later by reading the plan and the requirements. Every fault below was shown with a failing case, and the plan and the specification were changed for each. The last column names the testbench run (``+test=`` name) or the flow run that covers it.
+The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through it. A second set of cases was found later by reading the plan and the requirements. Every fault below was shown with a failing case, and the plan and the specification were changed for each but R3-5, which is still open. The last column names the testbench run (``+test=`` name) or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - serious
      - The bank forwards its write word into the window stream for such a shared window, and a spare read of such a pair reads the previous window at offset 4.
      - ``range_ends``, ``steer_lines``
+   * - R3-5
+     - The placer spread the logic of one bank over both sides of its SRAM. The SRAM blocks Metal1 to Metal4 and the bank channels are open at the spine end only, so a net from the channel of banks 2 and 3 to a cell 166 um away below bank 2 is routed about 1.9 mm around the bank's end (0.397 pF on one load): -5.24 ns of setup on global-route parasitics.
+     - serious
+     - None yet. Repair after global routing buffers such nets, which leaves the setup miss of run R1. The planned fix keeps each bank pair's registers in a placement region made of its channel and the spine at the channel's mouth, so that none lands behind another bank. The channel alone cannot hold them: each bank has 836 flops of about 60 um2, and a channel offers 103,700 um2 to two banks.
+     - run R1 (global route)

@@ -3,6 +3,8 @@ Interface of mbf_tile
 
 The tile takes 32 element samples per sample period, stores each element's last 256 samples and forms, every period, ``LANES/4`` partial beams for each of its two 4x4 subapertures (A and B). A partial beam is the sum over the subaperture's 16 elements of the element's sample delayed by a steered tap and interpolated in quarter samples. This note gives what is seen at the ports and the registers, exactly enough to build a model and a testbench from it. Numbers for ``LANES`` = 32 are given where the parameter matters. The reference model in ``model/mbf_model.py`` follows this note.
 
+The RTL that implements this note is frozen at commit 15eb732 (implementation plan, section RTL freeze). A change to the behaviour given here after the freeze needs a reason from a report, a review or a failing test.
+
 Ports
 -----
 

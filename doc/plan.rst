@@ -271,4 +271,27 @@ Placed timing with ideal clocks (run P2) leaves the SRAM read side 0.52 ns and t
      - about 0.96 ns
      - unscheduled
 
-The first tree (run C1, estimated parasitics, not yet on extracted ones) achieved a lead of 0.852 to 0.895 ns at the slow corner and 0.372 to 0.412 ns at the fast corner, with SRAM latencies of 1.55 to 1.60 ns and 0.87 to 0.91 ns. The register mean came out at 2.45 ns (slow) and 1.28 ns (fast) rather than the planned 2.0 ns, so the SRAM latencies sit about 0.45 ns above their plan while the leads are on plan. The table is final only when these figures come from extracted parasitics.
+The first tree (run C1, estimated parasitics, not yet on extracted ones) achieved a lead of 0.852 to 0.895 ns at the slow corner and 0.372 to 0.412 ns at the fast corner, with SRAM latencies of 1.55 to 1.60 ns and 0.87 to 0.91 ns. The register mean came out at 2.45 ns (slow) and 1.28 ns (fast) rather than the planned 2.0 ns, so the SRAM latencies sit about 0.45 ns above their plan while the leads are on plan. The tree of run R1 routes clock nets on Metal4 and Metal5 and spaces the SRAM branch's buffers 1200 um apart. On its estimated parasitics the register mean is 1.93 ns (slow) and 0.88 ns (fast), the SRAM latencies 1.124 to 1.134 ns and 0.540 to 0.550 ns, and the leads 0.795 to 0.805 ns and 0.325 to 0.335 ns, within 0.15 ns of plan at both corners. The table is final only when these figures come from extracted parasitics of a clean route.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 15eb732, the last change to ``rtl/``. The runs to GDS after it called for no RTL change: their misses lie in placement, clock structure and routing. The outline that the frozen netlist gives at 53 % starting utilization and 1.6:1 is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - die
+     - 2683.20 um
+     - 1697.22 um
+     - 4.554 mm2
+   * - core
+     - 2642.88 um
+     - 1651.86 um
+     - 4.366 mm2
+
+Any later RTL change needs a reason from a report, a review or a failing test, written in its commit and in the run table.

@@ -15,10 +15,12 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 # The seed is fixed, and the thread count is pinned in the settings, so that a run repeats.
+# The router stops after DETAIL_ROUTE_END_ITER search and repair iterations, with what
+# violations are left.
 file mkdir $reports
 proc route {round} {
   detailed_route -output_drc $::reports/route_drc_$round.rpt -or_seed 1 -verbose 1 \
-    -drc_report_iter_step 10
+    -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
 }
 route 0
 

@@ -95,8 +95,14 @@ ROUTE_CONGESTION_ITERATIONS := 50
 ANTENNA_RATIO_MARGIN        := 30
 
 # DETAILED ROUTE
+# Run R1 at eight threads and no iteration limit left 108,736 violations after iteration 0
+# (57 min) and 68,726 after iteration 1 (48 min), most of them Metal2 and Metal3 shorts. This
+# pass stops after iteration 1 at 14 threads, with nothing else running, and takes no antenna
+# round after routing, so that it reaches a GDS; the layout is not clean.
+ROUTE_THREADS        := 14
+DETAIL_ROUTE_END_ITER := 1
 # Rounds of diode repair and rerouting after the first detailed route.
-ANTENNA_ROUNDS := 3
+ANTENNA_ROUNDS       := 0
 
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.

@@ -67,6 +67,17 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - not run
      - 2,674,144 placed
 
+   * - R1
+     - 15eb732
+     - GDS, router stopped after iteration 1
+     - 90,738
+     - -2.968 (flow extraction)
+     - -541.125
+     - -0.128 (fast)
+     - 0
+     - 68,726 router violations
+     - 2,916,965 (cells and macros, 67 % of the core)
+
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
 .. list-table::
@@ -101,3 +112,4 @@ Records
 * P3: hold match off the window chain. Placement timing met with ideal clocks.
 * C1: clock tree and global route, first pass. Wider channels remove the overflow, the skew schedule is built, setup after the tree is still short.
 * P4: wide bank channels with the new lane. Placement timing met on the floorplan that routes.
+* R1: first routed tile, GDS and the whole sign-off run. Clock nets on Metal4 and Metal5, repair after global routing, a router that does not converge on Metal2 and Metal3, and the first verdict.

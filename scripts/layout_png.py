@@ -63,7 +63,8 @@ def main():
         macros.insert(instance.bbox())
     view.add_missing_layers()
     view.max_hier()
-    styles = dict(STYLES, **ROUTED_STYLES) if args.routed else STYLES
+    # Once fill covers every row, the cell outlines hide the wiring, so a routed picture leaves them out.
+    styles = {k: v for k, v in dict(STYLES, **ROUTED_STYLES).items() if k != "OUTLINE"} if args.routed else STYLES
     layers = view.begin_layers()
     while not layers.at_end():
         node = layers.current()

@@ -2,46 +2,53 @@
 
 `mbf_tile` is a 32-element receive micro-beamformer tile for a matrix-probe ASIC, in IHP SG13G2 at 140 MHz. It stores the last 256 samples of each element in eight single-port 256x64 SRAMs and forms, every sample period, eight partial beams for each of its two 4x4 subapertures by delay, quarter-sample interpolation and summation. It delivers two 16-bit partial beams per core cycle to the chip's beam-sum chain and is steered over APB. The block is hardened flat.
 
-![placed tile](runs/placed-small.png)
+![routed tile](runs/routed-small.png)
 
-The picture is the placed tile of run P4: two SRAM columns against the north-west and north-east corners with their bank channels, the logic spine between them, and the sample pins along the south edge.
+The picture is the routed tile of run R1 (Metal2 blue, Metal3 green, Metal4 yellow, Metal5 violet, TopMetal1 straps red): two SRAM columns against the north-west and north-east corners with their bank channels, the logic spine between them, and the sample pins along the south edge.
 
-**Status: not signed off.** The RTL, testbench, constraints, the flow through detailed placement and scan stitching are in place, and placement timing is met with ideal clocks. The clock tree, routing, GDS and the whole sign-off run are not done yet.
+**Status: not signed off.** The whole flow runs from RTL to GDS (`make gds`), and run R1 made a GDS of the full-size tile. Its layout is not clean: detailed routing was stopped after two iterations with 68,726 router violations, setup misses by 2.968 ns at the slow corner on the flow's own extraction, and 239 nets break the antenna rules. The whole `signoff run` on that GDS was started at the commit that adds this text; its verdict, and every miss with its figure in `signoff/pending`, follow in the next commit.
+
+**RTL freeze.** The RTL is frozen at commit 15eb732, with the outline that 53 % starting utilization gives: die 2683.20 x 1697.22 um (4.554 mm2), core 2642.88 x 1651.86 um (implementation plan, section RTL freeze). Later RTL changes need a reason from a report, a review or a failing test. Coverage (90 % of lines and branches) is checked in CI by `make ci` from the freeze on.
 
 ## Targets and results
 
-Figures are from RTL commit 15eb732: bench figures from `signoff run --only lock,design,bench,coverage,mutants`, layout figures from run P4 in the run table (Runs, kept in runs/), clock figures from run C1 (estimated parasitics, older RTL 7aef476).
+Figures are from run R1 (runs/, record R1: first routed tile), on RTL commit 15eb732 and the flow of the commit that adds record R1: bench figures from `signoff run --only lock,design,bench,coverage,mutants` on that RTL (this session, the same figures as the last session's run), layout figures from the flow's own reports, clock figures from `scripts/check_clock_targets.tcl` on the extracted parasitics of the final database. The full sign-off run's figures replace them where it gives the same figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partial beams per core cycle | 2.0 or more | 2.0 | bench, workload run |
-| Latency, first bank read to last beam | 22 cycles or less | 22 | bench, workload run |
-| Missed terms in the workload | 0 | 0 | bench, workload run |
-| Bench runs | all pass | 12 of 12 | signoff bench |
-| Coverage, lines and branches | 90 % | 100 % and 99.6 % | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
-| Cells | about 33,000 planned | 90,738 | synthesis, P4 |
-| Macro area | 745,000 to 746,000 um2 | 745,444 um2 | floorplan, P4 |
-| Starting utilization | 53 % | 53.00 % | floorplan, P4 |
-| Outline | 1.6:1, long edge south | 2642.88 x 1651.86 um core | floorplan, P4 |
-| Setup at the slow corner, clk_core 7.142 ns | no negative slack | +0.012 ns with ideal clocks (P4); -0.691 ns after the tree (C1) | P4, C1 |
-| Hold at the fast corner | no negative slack | -0.007 ns after the tree | C1 |
-| Sample input delay 25 ns, beam output delay 3.2 ns, APB 16 ns | met | 0.347 ns (inputs) and 2.630 ns (outputs) worst port slack, ideal clocks | P4 |
-| clk_core insertion delay | 2.7 ns or less | 2.849 ns worst sink at the slow corner, 1.47 ns at the fast corner (missed) | C1, clock target script |
-| clk_core skew, unscheduled sinks | 0.6 ns or less | 0.345 ns slow, 0.289 ns fast | C1 |
-| clk_smp skew and offset to clk_core at the transfer | 0.5 ns or less | skew 0.163 ns, worst pair 0.397 ns slow | C1 |
-| Scheduled offsets | within 0.15 ns of plan | SRAM lead 0.852 to 0.895 ns (plan 0.9) slow, 0.372 to 0.412 ns (plan 0.43) fast | C1, estimated parasitics |
-| Hold buffers | 8 % of cell area or less | 0.80 % | C1 |
-| Signal layers | Metal1 to Metal5 | set in the flow, not routed yet | |
-| Scan | eight chains, one domain each | stitched, 2,933 to 2,934 flops on the six clk_core chains, 326 on clk_smp, 725 on pclk; shift simulation passes on every chain | `make scan_sim` on the stitched placement of RTL 7aef476 |
-| Static IR drop | 3 % per rail or less | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Partial beams per core cycle | 2.0 or more | 2.0 | bench, workload run (S1) |
+| Latency, first bank read to last beam | 22 cycles or less | 22 | bench, workload run (S1) |
+| Missed terms in the workload | 0 | 0 | bench, workload run (S1) |
+| Bench runs | all pass | 12 of 12 (17 of 17 items) | signoff bench (S1) |
+| Coverage, lines and branches | 90 % | 100 % and 99.6 % | signoff coverage (S1) |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants (S1) |
+| Cells | about 33,000 planned | 90,738 after synthesis | synthesis, R1 |
+| Macro area | 745,000 to 746,000 um2 | 745,444 um2 | floorplan, R1 |
+| Starting utilization | 53 % | 53.00 % | floorplan, R1 |
+| Outline | 1.6:1, long edge south | core 2642.88 x 1651.86 um, die 2683.20 x 1697.22 um | floorplan, R1 |
+| Setup at the slow corner, clk_core 7.142 ns | no negative slack | -2.968 ns (TNS -541.1 ns) on the flow's extraction of the routed database; -0.655 ns at global route | R1, `reports/final_timing.txt`, `route_global_timing.txt` |
+| Hold at the fast corner | no negative slack | -0.128 ns (TNS -1.231 ns); -0.194 ns at the slow corner | R1, `reports/final_timing.txt` |
+| clk_core insertion delay | 2.7 ns or less | run started, figure follows with the sign-off verdict | R1, clock target script |
+| clk_core skew, unscheduled sinks | 0.6 ns or less | run started, figure follows with the sign-off verdict | R1, clock target script |
+| clk_smp skew and offset to clk_core at the transfer | 0.5 ns or less | run started, figure follows with the sign-off verdict | R1, clock target script |
+| Scheduled offsets | within 0.15 ns of plan | run started, figure follows with the sign-off verdict | R1, clock target script |
+| Hold buffers | 8 % of cell area or less | run started, figure follows with the sign-off verdict | R1, clock target script |
+| Signal layers | Metal1 to Metal5 | Metal2 2.89 m, Metal3 4.38 m, Metal4 0.81 m, Metal5 0.91 m; clock nets on Metal4 and Metal5 | R1, router log |
+| Global route | no overflow | 0 | R1 |
+| Detailed route | no violation | 68,726 violations after iteration 1 (router stopped there) | R1, router log |
+| Antennas | none | 239 nets (269 pins) over the ratio after routing, with 298 diodes from global route | R1, `check_antennas` after routing |
+| Scan | eight chains, one domain each; shift of every chain | stitched on R1's placement: six clk_core chains of 2,933 to 2,934 flops, clk_smp 326, pclk 725; `make scan_sim` passes on every chain of the stitched netlist (this session); the shift through the final netlist was started | R1 |
+| Static IR drop | 3 % per rail or less | sign-off run pending | |
+| DRC, LVS | clean | sign-off run pending | |
 
 ## Open items
 
-- The tile is 90,738 cells against the 33,000 of the first estimate. The lock's planned size (66,000) allows 99,000 after synthesis, which this meets.
-- Global routing has no overflow after the channels were widened to 132.3 um (run C1), but the clock tree and global route have not been repeated on the current RTL and floorplan (run P4).
-- Clock tree with the skew schedule, routing, GDS and the whole sign-off run in both modes are not done. The clock tree and global route stages (`flow/cts.tcl`, `flow/route_global.tcl`) give a tree with the planned SRAM lead, but setup after the tree is -0.691 ns and -4.769 ns on global-route parasitics (run C1), and the worst clk_core sink is 0.15 ns over its limit. The tree still reads the placement before scan stitching. The clock target script (`scripts/check_clock_targets.tcl`) runs, and fails as it must on the database before the tree.
+- Not signed off. The whole `signoff run` on R1's GDS was running when this was written.
+- Detailed routing does not converge: 108,736 violations after iteration 0 and 68,726 after iteration 1 (57 and 48 min at eight threads), mostly shorts and spacing on Metal2 and Metal3, which carry 81 % of the wire while global routing leaves Metal4 and Metal5 about 90 % free. Raising the global-route adjustments of Metal2 and Metal3 to 0.5 and 0.4 left overflow after 34 extra iterations. R1 stops the router after iteration 1 (`DETAIL_ROUTE_END_ITER`) and takes no antenna round after routing.
+- Setup: the placer spreads a bank's logic over both sides of its SRAM, and the nets between the two sides are routed around the bank's end (design review, case R3-5): -5.24 ns on global-route parasitics before repair, -0.655 ns after it, and -2.968 ns after the unfinished detailed route. The planned fix is a placement region for each bank pair's registers.
+- The tree stage gives a buffer and its output net one name, and insert_buffer can add the same number to both; the final stage renames those 200 nets (`flow/net_names.tcl`), and the tree stage itself is not yet changed.
+- The tile is 90,738 cells against the 33,000 of the first estimate. The lock's planned size (66,000) allows 99,000 after synthesis, which this meets. The locked planned size itself stands in `signoff/pending` (row lock-cells): it is twice the specification's estimate.
+- The hand-off views (`make views`: Liberty per corner, LEF, netlist, SPEF, SDC, GDS) are written by the flow but were not built in run R1.
 - Four mutants survive (28 of 30 and 18 of 20 are caught, above the bars). None of them changes an output for legal inputs: a write-through read of the SRAM that no register takes, an SRAM enable in an idle slot, the commit clear bit that every commit rewrites, and the first stage of the commit request synchronizer without reset, which the minimum reset width makes invisible. They are listed here rather than answered by a test, because no test at the ports can see them.
 
 ## Layout of the repository
@@ -51,17 +58,17 @@ Figures are from RTL commit 15eb732: bench figures from `signoff run --only lock
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `tests/cases/` | self-checking testbench and its cases, generated by `model/gen_cases.py` |
 | `model/` | reference model of the specification |
-| `tests/xcheck/` | four-state Icarus check that no control output is unknown after reset |
+| `tests/` | unit tests of the project's checks, the scan shift bench and the four-state Icarus check |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | floorplan check and reports |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, and their settings (`flow/settings.mk`) |
+| `scripts/` | the project's own checks, reports, GDS streaming and the supply feed-point generator |
+| `signoff/` | sign-off configuration, the locked limits, the generated supply feed points and the pending list |
 | `doc/` | plan, interface, integration notes and design review |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, layout pictures and report excerpts |
 
 ## Tools
 
-The sign-off is the installed `signoff` command, which the project needs and does not include. Besides it the flow uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS counts as signed off.
+The sign-off is the installed `signoff` command, which the project needs and does not include. Only SIGNOFF PASS counts as signed off. Besides it the flow uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's Python module and the IHP SG13G2 kit in `$PDK_ROOT`, with the OpenROAD flow's IHP SG13G2 platform files in `$FLOW_HOME` (RC figures, extraction rules, stream layer map).
 
 ## Test and build
 
@@ -69,4 +76,6 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the floorplan check's unit tests, the bench with coverage and mutants through `signoff`, the four-state check, and the flow through global placement, which fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply, followed by `signoff run --early` on the placed database and the floorplan check. `make place` builds the placed database in `build/mbf_tile/`.
+It runs the unit tests of the project's checks, the bench with coverage and mutants through `signoff`, the four-state check, the reset-use netlist check, and the flow through global placement, which fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check and `signoff run --early` on the placed database.
+
+`make gds` builds every stage from a clean checkout into `build/mbf_tile/`: synthesis, floorplan, pins, scan flops, power grid, placement, scan stitching, clock tree, global route with repair, antenna diodes and fill, detailed route, the final database with its DEF, netlists, abstract LEF and SPEF per corner, and `final.gds`. `make signoff` then runs the whole `signoff run` into `build/mbf_tile/signoff/full` and the project's own checks (`make project-checks`): the clock, skew-schedule and hold-buffer targets at both corners on the extracted parasitics, the scan shift through every chain of the final netlist, the floorplan targets on the final DEF, and that the committed supply feed points match the final grid. Each stage reruns only when the content of its inputs or settings changes.
