@@ -206,7 +206,8 @@ views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.li
 	ls -l $(VIEWS)
 
 # PROJECT CHECKS ON THE FINAL DATABASE
-# Clock, skew-schedule and hold-buffer targets at each corner on the extracted parasitics, the
+# Clock, skew-schedule and hold-buffer targets at each corner on the extracted parasitics (the
+# report, clock_targets_CORNER.rpt, stays when a target is missed), the
 # shift of every chain through the final netlist, and the floorplan targets on the final DEF.
 .PHONY: clock-targets clock-targets-fail-demo scan_sim_final floorplan-final project-checks signoff
 
@@ -214,9 +215,9 @@ corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
 $(REPORTS)/clock_targets_%.txt: $(BUILD)/final.odb scripts/check_clock_targets.tcl $(FUNC_SDC)
 	CHECK_DB=$< CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" CHECK_SDC=$(FUNC_SDC) \
-	  CHECK_SPEF=$(BUILD)/final_$*.spef CHECK_REPORT=$@.new $(OPENROAD) scripts/check_clock_targets.tcl \
+	  CHECK_SPEF=$(BUILD)/final_$*.spef CHECK_REPORT=$(REPORTS)/clock_targets_$*.rpt $(OPENROAD) scripts/check_clock_targets.tcl \
 	  2>&1 | tee $(LOGS)/clock_targets_$*.log
-	mv $@.new $@
+	cp $(REPORTS)/clock_targets_$*.rpt $@
 
 clock-targets: $(REPORTS)/clock_targets_slow.txt $(REPORTS)/clock_targets_fast.txt
 

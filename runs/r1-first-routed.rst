@@ -89,7 +89,31 @@ Sign-off
 Project checks
 --------------
 
-``make clock-targets`` (both corners on the extracted SPEF), ``make floorplan-final`` and ``make scan_sim_final`` were started beside the sign-off run; their results are added to this record when they end. ``make clock-targets-fail-demo`` fails the clock check on the database before the tree, as it must (12 of 13 targets missed).
+On the flow's extraction of the final database, ``scripts/check_clock_targets.tcl`` (``make clock-targets``) misses 6 of 13 targets at the slow corner and 2 of 13 at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Slow
+     - Fast
+   * - ``clk_core`` worst sink, 2.7 ns or less
+     - 2.975 (missed)
+     - 1.278
+   * - ``clk_core`` skew of unscheduled sinks, 0.6 ns or less
+     - 0.989 (missed)
+     - 0.428
+   * - SRAM offsets, plan -0.90 / -0.43 ns within 0.15 ns
+     - -0.629 to -0.809 (banks 2, 3, 6, 7 missed)
+     - -0.271 to -0.374 (banks 6, 7 missed)
+   * - ``clk_smp`` skew, worst transfer pair, 0.5 ns or less
+     - 0.088, 0.157
+     - 0.039, 0.104
+   * - hold buffers, 8 % or less of standard-cell area
+     - 0.65 %
+     - 0.65 %
+
+The register mean rose from 1.93 ns on the tree's estimate to 2.157 ns, and the latest sink from 2.145 to 2.975 ns: with 68,726 violations left, clock nets too are routed with detours. ``clk_smp`` now arrives 0.07 ns before the transfer registers rather than 0.1 ns after them, still well inside the 0.5 ns pair limit. ``make scan_sim_final`` shifts a pattern through all eight chains of the final netlist (SCAN SHIFT PASS: 8 chains), and ``make floorplan-final`` passes on the final DEF. ``make clock-targets-fail-demo`` fails the clock check on the database before the tree, as it must (12 of 13 targets missed).
 
 What failed or was not checked
 ------------------------------
@@ -97,4 +121,5 @@ What failed or was not checked
 * Detailed routing is not converged: 68,726 router violations, and no antenna round after routing (239 nets over the ratio).
 * Setup misses by 2.968 ns at the slow corner and hold by 0.128 ns at the fast corner on the flow's extraction. Case R3-5 (a bank's logic on both sides of its SRAM) is not fixed.
 * The tree stage still names buffers and nets alike; only the final stage renames the nets.
-* The sign-off verdict, the clock targets on extracted parasitics, the scan shift on the final netlist and the hand-off views were not yet in when this record was written.
+* Clock targets missed on the routed database: worst clk_core sink 2.975 ns and skew 0.989 ns at the slow corner; four SRAM offsets at the slow corner and two at the fast corner outside 0.15 ns of plan.
+* The sign-off verdict and the hand-off views were not yet in when this record was written.

@@ -25,19 +25,19 @@ Figures are from run R1 (runs/, record R1: first routed tile), on RTL commit 15e
 | Cells | about 33,000 planned | 90,738 after synthesis | synthesis, R1 |
 | Macro area | 745,000 to 746,000 um2 | 745,444 um2 | floorplan, R1 |
 | Starting utilization | 53 % | 53.00 % | floorplan, R1 |
-| Outline | 1.6:1, long edge south | core 2642.88 x 1651.86 um, die 2683.20 x 1697.22 um | floorplan, R1 |
+| Outline | 1.6:1, long edge south | core 2642.88 x 1651.86 um, die 2683.20 x 1697.22 um | floorplan, R1; `make floorplan-final` passes on the final DEF |
 | Setup at the slow corner, clk_core 7.142 ns | no negative slack | -2.968 ns (TNS -541.1 ns) on the flow's extraction of the routed database; -0.655 ns at global route | R1, `reports/final_timing.txt`, `route_global_timing.txt` |
 | Hold at the fast corner | no negative slack | -0.128 ns (TNS -1.231 ns); -0.194 ns at the slow corner | R1, `reports/final_timing.txt` |
-| clk_core insertion delay | 2.7 ns or less | run started, figure follows with the sign-off verdict | R1, clock target script |
-| clk_core skew, unscheduled sinks | 0.6 ns or less | run started, figure follows with the sign-off verdict | R1, clock target script |
-| clk_smp skew and offset to clk_core at the transfer | 0.5 ns or less | run started, figure follows with the sign-off verdict | R1, clock target script |
-| Scheduled offsets | within 0.15 ns of plan | run started, figure follows with the sign-off verdict | R1, clock target script |
-| Hold buffers | 8 % of cell area or less | run started, figure follows with the sign-off verdict | R1, clock target script |
+| clk_core insertion delay | 2.7 ns or less | worst sink 2.975 ns slow (missed), 1.278 ns fast; mean 2.157 ns slow | R1, clock target script |
+| clk_core skew, unscheduled sinks | 0.6 ns or less | 0.989 ns slow (missed), 0.428 ns fast | R1, clock target script |
+| clk_smp skew and offset to clk_core at the transfer | 0.5 ns or less | skew 0.088 ns slow, 0.039 ns fast; worst transfer pair 0.157 ns slow, 0.104 ns fast | R1, clock target script |
+| Scheduled offsets | within 0.15 ns of plan | SRAM offsets -0.629 to -0.809 ns slow (plan -0.90: banks 2, 3, 6, 7 missed), -0.271 to -0.374 ns fast (plan -0.43: banks 6, 7 missed) | R1, clock target script |
+| Hold buffers | 8 % of cell area or less | 0.65 % | R1, clock target script |
 | Signal layers | Metal1 to Metal5 | Metal2 2.89 m, Metal3 4.38 m, Metal4 0.81 m, Metal5 0.91 m; clock nets on Metal4 and Metal5 | R1, router log |
 | Global route | no overflow | 0 | R1 |
 | Detailed route | no violation | 68,726 violations after iteration 1 (router stopped there) | R1, router log |
 | Antennas | none | 239 nets (269 pins) over the ratio after routing, with 298 diodes from global route | R1, `check_antennas` after routing |
-| Scan | eight chains, one domain each; shift of every chain | stitched on R1's placement: six clk_core chains of 2,933 to 2,934 flops, clk_smp 326, pclk 725; `make scan_sim` passes on every chain of the stitched netlist (this session); the shift through the final netlist was started | R1 |
+| Scan | eight chains, one domain each; shift of every chain | stitched on R1's placement: six clk_core chains of 2,933 to 2,934 flops, clk_smp 326, pclk 725; `make scan_sim_final` passes on every chain of the final netlist (SCAN SHIFT PASS: 8 chains) | R1 |
 | Static IR drop | 3 % per rail or less | sign-off run pending | |
 | DRC, LVS | clean | sign-off run pending | |
 
@@ -48,6 +48,7 @@ Figures are from run R1 (runs/, record R1: first routed tile), on RTL commit 15e
 - Setup: the placer spreads a bank's logic over both sides of its SRAM, and the nets between the two sides are routed around the bank's end (design review, case R3-5): -5.24 ns on global-route parasitics before repair, -0.655 ns after it, and -2.968 ns after the unfinished detailed route. The planned fix is a placement region for each bank pair's registers.
 - The tree stage gives a buffer and its output net one name, and insert_buffer can add the same number to both; the final stage renames those 200 nets (`flow/net_names.tcl`), and the tree stage itself is not yet changed.
 - The tile is 90,738 cells against the 33,000 of the first estimate. The lock's planned size (66,000) allows 99,000 after synthesis, which this meets. The locked planned size itself stands in `signoff/pending` (row lock-cells): it is twice the specification's estimate.
+- Clock targets missed on the routed database (R1): worst clk_core sink 2.975 ns and skew 0.989 ns at the slow corner, and six SRAM offsets outside 0.15 ns of plan over both corners.
 - The hand-off views (`make views`: Liberty per corner, LEF, netlist, SPEF, SDC, GDS) are written by the flow but were not built in run R1.
 - Four mutants survive (28 of 30 and 18 of 20 are caught, above the bars). None of them changes an output for legal inputs: a write-through read of the SRAM that no register takes, an SRAM enable in an idle slot, the commit clear bit that every commit rewrites, and the first stage of the commit request synchronizer without reset, which the minimum reset width makes invisible. They are listed here rather than answered by a test, because no test at the ports can see them.
 
