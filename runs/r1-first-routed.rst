@@ -84,7 +84,23 @@ The worst setup path runs from ``u_memory.g_bank[2].u_bank.frame_slot[7]_reg`` t
 Sign-off
 --------
 
-``signoff run signoff/mbf_tile.toml --out build/mbf_tile/signoff/full -j 11 --record`` was started on the final database and GDS at 15:37 UTC. Before it, the crossing schemes and the function-mode case analysis were tried on the clock-tree database (with its nets renamed): crossings 7 of 7, structure 6 of 6, size 2 of 2, equiv 6 of 6 (61 s), rtl 6 of 6 (258 s), and with ``--early`` sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3. The verdict of the whole run is added to this record when it ends.
+``signoff run signoff/mbf_tile.toml --out build/mbf_tile/signoff/full -j 11 --record`` was started on the final database and GDS at 15:37 UTC. Before it, the crossing schemes and the function-mode case analysis were tried on the clock-tree database (with its nets renamed): crossings 7 of 7, structure 6 of 6, size 2 of 2, equiv 6 of 6 (61 s), rtl 6 of 6 (258 s), and with ``--early`` sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3. At the time of writing the whole run had passed lock, design, size, bench (17 of 17), placement, structure, coverage, grid, macros, equiv, crossings, parasitics, corners and mutants, and failed three checks, in the tool's own lines:
+
+::
+
+    FAIL  antenna      0 of 1 items passed, 269 s
+            fail nets: 239 nets break an antenna rule: ... _000828_ on Metal3 at u_memory.g_bank[5].u_arbiter.miss_increment[3]_reg/D (ratio 433.48, at most 200.00) and 236 more
+    FAIL  electrical   6 of 19 items passed, 594 s
+            fail slew/func/slow_1p08V_125C: 301 pins over; worst _092507_/B 6.781 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 142 pins over; worst place27899/X 539.8 fF (at most 300)
+            fail slew/func/fast_1p32V_m40C: 7 pins over; worst u_memory.g_bank[2].u_bank.u_ram.u_macro/A_ADDR[7] 0.5137 ns (at most 0.38)
+    FAIL  slack        29 of 39 items passed, 605 s
+            fail setup/func/slow_1p08V_125C: -2.904 ns (at least 0) ... 405 of 38096 endpoints miss, by 293.4 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.13118 ns (at least 0) ... 21 of 37400 endpoints miss, by 0.87 ns in all
+            fail hold/shift/slow_1p08V_125C: -0.41448 ns (at least 0), commit_clear_reg/Q to u_commit.capture_clear_reg/D; 693 of 37521 endpoints miss
+            fail output_hold/shift/fast_1p32V_m40C: -0.091634 ns (at least 0), prdata[26]_reg/Q to scan_out[7]
+
+The shift-mode hold misses come from paths that the flow never repaired: it repairs hold in function mode only, where the pclk to clk_core copies are false paths for hold. The worst setup and hold path of each mode and corner is in ``r1-paths.txt``. Each miss stands in ``signoff/pending`` with its figure. The remaining checks (gatesim, routing, power, ir, drc, lvs and the project group) were still running.
 
 Project checks
 --------------
