@@ -100,7 +100,18 @@ Sign-off
             fail hold/shift/slow_1p08V_125C: -0.41448 ns (at least 0), commit_clear_reg/Q to u_commit.capture_clear_reg/D; 693 of 37521 endpoints miss
             fail output_hold/shift/fast_1p32V_m40C: -0.091634 ns (at least 0), prdata[26]_reg/Q to scan_out[7]
 
-The shift-mode hold misses come from paths that the flow never repaired: it repairs hold in function mode only, where the pclk to clk_core copies are false paths for hold. The worst setup and hold path of each mode and corner is in ``r1-paths.txt``. Each miss stands in ``signoff/pending`` with its figure. Later in the run gatesim (24 of 24), power (5 of 5), exceptions, constrained, sdc and rtl passed, and clocks failed (20 of 22 items: clock-pin slew at the typical corner up to 349.96 ps against 150 ps on 46 of 18,654 pins). The remaining checks (routing, ir, drc, lvs and the project group) were still running. ``make views`` built the hand-off views from the final database.
+The shift-mode hold misses come from paths that the flow never repaired: it repairs hold in function mode only, where the pclk to clk_core copies are false paths for hold. The worst setup and hold path of each mode and corner is in ``r1-paths.txt``. Each miss stands in ``signoff/pending`` with its figure. Later in the run gatesim (24 of 24), power (5 of 5), exceptions, constrained, sdc and rtl passed, and clocks failed (20 of 22 items: clock-pin slew at the typical corner up to 349.96 ps against 150 ps on 46 of 18,654 pins). Then ir passed (2 of 2, with the supply fed at the 385 TopMetal2 crossings of each rail), and routing and lvs failed:
+
+::
+
+    FAIL  routing      4 of 18 items passed, 2030 s
+            fail rules/Metal_Spacing/Metal2: 16807 ... VDD and _000244_ at 72.000 313.972 um ... and 16804 more
+            fail rules/Short/Metal2: 14833 ... VDD and _000244_ at 72.000 313.717 um ... and 14830 more
+            fail rules/Short/Metal3: 2136 ...
+    FAIL  lvs          9 of 10 items passed, 2155 s
+            fail shorts: 2985 shorts: VDD [_067140_/VDD (823.20, 470.61)] with VSS [_067140_/VSS (823.20, 470.61)] ...
+
+drc and the project group were still running. ``make views`` built the hand-off views from the final database.
 
 Project checks
 --------------
