@@ -111,7 +111,7 @@ The shift-mode hold misses come from paths that the flow never repaired: it repa
     FAIL  lvs          9 of 10 items passed, 2155 s
             fail shorts: 2985 shorts: VDD [_067140_/VDD (823.20, 470.61)] with VSS [_067140_/VSS (823.20, 470.61)] ...
 
-drc and the project group were still running. ``make views`` built the hand-off views from the final database.
+drc and the project group (goals, faults, levels, record) were still running at 17:32 UTC, nearly two hours into the run: the kit's DRC deck with its extra rules runs in tiles on the 4.55 mm2 die. The run's verdict is therefore not recorded here. ``make views`` built the hand-off views from the final database.
 
 Project checks
 --------------
@@ -149,4 +149,4 @@ What failed or was not checked
 * Setup misses by 2.968 ns at the slow corner and hold by 0.128 ns at the fast corner on the flow's extraction. Case R3-5 (a bank's logic on both sides of its SRAM) is not fixed.
 * The tree stage still names buffers and nets alike; only the final stage renames the nets.
 * Clock targets missed on the routed database: worst clk_core sink 2.975 ns and skew 0.989 ns at the slow corner; four SRAM offsets at the slow corner and two at the fast corner outside 0.15 ns of plan.
-* The sign-off verdict and the hand-off views were not yet in when this record was written.
+* The sign-off run had no verdict when this record was last written: drc and the project checks had not finished.
