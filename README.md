@@ -6,7 +6,7 @@
 
 The picture is the routed tile of run R1 (Metal2 blue, Metal3 green, Metal4 yellow, Metal5 violet, TopMetal1 straps red): two SRAM columns against the north-west and north-east corners with their bank channels, the logic spine between them, and the sample pins along the south edge.
 
-**Status: not signed off.** The whole flow runs from RTL to GDS (`make gds`), and run R1 made a GDS of the full-size tile. Its layout is not clean: detailed routing was stopped after two iterations with 68,726 router violations, setup misses by 2.968 ns at the slow corner on the flow's own extraction, and 239 nets break the antenna rules. The whole `signoff run` on that GDS was started at the commit that adds this text; its verdict, and every miss with its figure in `signoff/pending`, follow in the next commit.
+**Status: not signed off.** The whole flow runs from RTL to GDS (`make gds`), and run R1 made a GDS of the full-size tile. Its layout is not clean: detailed routing was stopped after two iterations with 68,726 router violations, setup misses by 2.968 ns at the slow corner on the flow's own extraction, and 239 nets break the antenna rules. The whole `signoff run` on that GDS has failed antenna, electrical, slack, clocks, routing and lvs so far, each listed in `signoff/pending` with its figure; its drc check had not finished, so the run has no verdict yet (Open items).
 
 **RTL freeze.** The RTL is frozen at commit 15eb732, with the outline that 53 % starting utilization gives: die 2683.20 x 1697.22 um (4.554 mm2), core 2642.88 x 1651.86 um (implementation plan, section RTL freeze). Later RTL changes need a reason from a report, a review or a failing test. Coverage (90 % of lines and branches) is checked in CI by `make ci` from the freeze on.
 
