@@ -345,4 +345,10 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
 
+# NAMES
+# The tree builder and insert_buffer name some buffers and their output nets alike, which no
+# netlist can hold (200 such nets in run R1). They are renamed here, where they are made.
+source flow/net_names.tcl
+rename_nets_named_like_instances
+
 write_db $build/3_cts.odb

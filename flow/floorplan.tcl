@@ -51,9 +51,12 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # SRAM COLUMNS
-# From the north edge down, a column holds bank 4s+1 (R0, pins down), channel, bank 4s (MX),
-# gap, bank 4s+3 (R0), channel and bank 4s+2 (MX). Each pin edge (edge) lies on a row boundary
-# so that the channel rows start flush with the pins.
+# From the north edge down, a column holds bank 4s+1 (R0, pins down), channel, bank 4s (MX,
+# pins up), gap, bank 4s+3 (R0), channel and bank 4s+2 (R0, pins down). Each pin edge lies on a
+# row boundary so that the rows start flush with the pins.
+# Bank 4s+2 faces the open logic area south of the column, not the channel: with its pins up,
+# the placer put part of its logic below it and the nets between the two sides ran around the
+# bank's end (design review, case R3-5; run R1). Its channel now serves bank 4s+3 alone.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
@@ -79,7 +82,10 @@ foreach inst $macros {
     error "cannot tell the bank of SRAM $name"
   }
   set x [expr {$bank < 4 ? $core_left : $east_x}]
-  if {$bank % 2} {
+  if {$bank % 4 == 2} {
+    set orientation R0
+    set y [expr {$core_bottom + floor(($edge(2) - $sram_height - $core_bottom) / $row_height + 1e-6) * $row_height}]
+  } elseif {$bank % 2} {
     set orientation R0
     set y $edge([expr {$bank % 4}])
   } else {

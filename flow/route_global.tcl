@@ -3,7 +3,7 @@ set reports $build/reports
 
 source flow/libs.tcl
 source flow/repair.tcl
-read_db $build/3_cts.odb
+read_db $build/3_1_shift_hold.odb
 source $::env(RC_TCL)
 source flow/clock_wires.tcl
 set ::clock_tree_built 1

@@ -20,6 +20,7 @@ RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 STREAM_MAP := $(PLATFORM)/sg13g2.map
 KIT_GDS   := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
 FUNC_SDC  := constraints/mbf_tile_func.sdc
+SHIFT_SDC := constraints/mbf_tile_shift.sdc
 
 # SYNTHESIS
 CLOCK_PERIOD_PS := 7142

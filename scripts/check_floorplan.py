@@ -16,7 +16,8 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 CHIP_LAYERS = {"TopMetal2", "TopVia2"}
 EPSILON = 0.001  # um, for edges that meet
 BANKS = 8
-BANK_ORIENTATION = {0: "FS", 1: "N"}  # MX (pins up) for even banks, R0 (pins down) for odd ones
+# MX (pins up) for banks 4s, R0 (pins down) for the others; banks 4s+2 face the logic south of them.
+BANK_ORIENTATION = {0: "FS", 1: "N", 2: "N", 3: "N"}
 
 
 def bus(name, width):
@@ -151,8 +152,8 @@ def check_macros(design, macros, row_height, halo, legal, problems):
         if part["status"] not in ("FIXED", "FIRM", "COVER"):
             problems.append(f"bank {bank} is {part['status']}, not fixed")
             continue
-        if part["orient"] != BANK_ORIENTATION[bank % 2]:
-            problems.append(f"bank {bank} has orientation {part['orient']}, expected {BANK_ORIENTATION[bank % 2]}")
+        if part["orient"] != BANK_ORIENTATION[bank % 4]:
+            problems.append(f"bank {bank} has orientation {part['orient']}, expected {BANK_ORIENTATION[bank % 4]}")
         box = (part["x"], part["y"], part["x"] + width, part["y"] + height)
         boxes[name] = box
         west = bank < BANKS // 2

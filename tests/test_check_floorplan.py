@@ -46,7 +46,7 @@ def banks():
     for column, x in ((0, CORE[0]), (4, CORE[2] - SRAM_WIDTH - 0.32)):
         for bank, y in ((1, top), (0, top - 71.82 - SRAM_HEIGHT), (3, top - 71.82 - 2 * SRAM_HEIGHT - 11.92),
                         (2, top - 2 * 71.82 - 3 * SRAM_HEIGHT - 11.92)):
-            places[column + bank] = (x, round(y, 2), "N" if bank % 2 else "FS")
+            places[column + bank] = (x, round(y, 2), "FS" if bank == 0 else "N")
     return places
 
 
@@ -151,10 +151,18 @@ def test_pin_on_wrong_layer_fails(tmp_path):
 
 def test_unmirrored_bank_fails(tmp_path):
     places = banks()
-    places[2] = places[2][:2] + ("N",)
+    places[4] = places[4][:2] + ("N",)
     result = run(tmp_path, placed=write_def(tmp_path / "orient.def", bank_places=places))
     assert result.returncode == 1
-    assert "bank 2 has orientation N, expected FS" in result.stdout
+    assert "bank 4 has orientation N, expected FS" in result.stdout
+
+
+def test_lowest_bank_facing_channel_fails(tmp_path):
+    places = banks()
+    places[6] = places[6][:2] + ("FS",)
+    result = run(tmp_path, placed=write_def(tmp_path / "orient6.def", bank_places=places))
+    assert result.returncode == 1
+    assert "bank 6 has orientation FS, expected N" in result.stdout
 
 
 def test_overlapping_banks_fail(tmp_path):
