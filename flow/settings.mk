@@ -91,8 +91,14 @@ SMP_CLOCK_LAG        := 0.1
 HOLD_SLACK_MARGIN    := 0.05
 
 # GLOBAL ROUTE
-ROUTE_LAYER_ADJUSTMENT      := Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05
-ROUTE_CONGESTION_ITERATIONS := 50
+# Run R1 left nearly every track to global routing (0.05 on each layer): it put 81 % of the wire
+# on Metal2 and Metal3 and left Metal4 and Metal5 about 90 % free, and detailed routing then
+# kept 68,726 violations, most of them Metal2 and Metal3 shorts. Metal2 also serves the cells'
+# pin access. These reserves push wire up to Metal4 and Metal5. On R1's tree database they left
+# 8,644 gcell overflows after three extra iterations, nearly all vertical at the edges of the
+# lowest banks, where nets from behind a bank reach its channel (design review, case R3-5).
+ROUTE_LAYER_ADJUSTMENT      := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTE_CONGESTION_ITERATIONS := 30
 ANTENNA_RATIO_MARGIN        := 30
 
 # DETAILED ROUTE
