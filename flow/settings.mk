@@ -70,6 +70,14 @@ GPL_TIMING_DRIVEN    := 1
 SETUP_SLACK_MARGIN   := 0.0
 TNS_END_PERCENT      := 100
 
+# Bank regions for global placement (design review, case R3-5): the share of each region that
+# the bank's cells fill, and the widest spine strip in um. Two banks of a pair need about
+# 152,000 um2 and a channel holds about 96,000. At 0.6 the channels were too full for the
+# buffers that repair adds next.
+BANK_REGIONS            := 0
+BANK_REGION_UTILIZATION := 0.5
+BANK_REGION_SPINE_MAX   := 520
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on clock nets, for leaf and clock gate clusters alike.
 # Buffers 400 um apart gave the lowest insertion. Closer spacing adds stages, and 500 um left
@@ -94,10 +102,12 @@ HOLD_SLACK_MARGIN    := 0.05
 # Run R1 left nearly every track to global routing (0.05 on each layer): it put 81 % of the wire
 # on Metal2 and Metal3 and left Metal4 and Metal5 about 90 % free, and detailed routing then
 # kept 68,726 violations, most of them Metal2 and Metal3 shorts. Metal2 also serves the cells'
-# pin access. These reserves push wire up to Metal4 and Metal5. On R1's tree database they left
-# 8,644 gcell overflows after three extra iterations, nearly all vertical at the edges of the
-# lowest banks, where nets from behind a bank reach its channel (design review, case R3-5).
-ROUTE_LAYER_ADJUSTMENT      := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# pin access. Reserves of 0.65, 0.5, 0.15 and 0.15 left 11,111 gcell overflows on run R2's
+# database after three extra iterations and had not cleared them after 60; 82 % of them sat
+# over the lowest SRAMs, on nets that cross a bank between its channel and logic placed south
+# of the bank below (design review, case R3-5), which need room to run around the bank's end.
+# These smaller reserves still hold back about 40 % of Metal2 and a third of Metal3.
+ROUTE_LAYER_ADJUSTMENT      := Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1
 ROUTE_CONGESTION_ITERATIONS := 30
 ANTENNA_RATIO_MARGIN        := 30
 
