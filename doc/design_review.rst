@@ -105,5 +105,5 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - R3-5
      - The placer spread the logic of one bank over both sides of its SRAM. The SRAM blocks Metal1 to Metal4 and the bank channels are open at the spine end only, so a net from the channel of banks 2 and 3 to a cell 166 um away below bank 2 is routed about 1.9 mm around the bank's end (0.397 pF on one load): -5.24 ns of setup on global-route parasitics.
      - serious
-     - Partly fixed. The lowest bank of each column (banks 2 and 6) now faces the open logic area south of it instead of the channel, and run R2 placed all 852 of bank 2's flops and all 852 of bank 6's on that side (run R1: 811 of bank 2's below it, 41 in the channel). Banks 3 and 7, which still face the channel, keep part of their logic south of the bank below them (run R2: 349 of bank 3's flops and 447 of bank 7's), so their nets still run around a bank's end; the upper banks also place a few hundred flops far from their channel (run R1: 181 of bank 4's flops more than 400 um below it). The planned fix for those keeps each bank's logic in a placement region made of its channel and the spine at the channel's mouth; the channel alone cannot hold a bank pair's 1,700 flops of about 60 um2 each.
-     - runs R1 and R2 (placement and global route)
+     - Partly fixed. The lowest bank of each column (banks 2 and 6) now faces the open logic area south of it instead of the channel, and run R2 placed all 852 of bank 2's flops and all 852 of bank 6's on that side (run R1: 811 of bank 2's below it, 41 in the channel). Banks 3 and 7, which still face the channel, keep part of their logic south of the bank below them (run R2: 349 of bank 3's flops and 447 of bank 7's), so their nets still run around a bank's end; the upper banks also place a few hundred flops far from their channel (run R1: 181 of bank 4's flops more than 400 um below it). Placement regions made of each channel and a spine strip at its mouth (run R3) kept every flop of banks 3 and 7 in their channels, but timing-driven placement stops once regions exist, placement without it missed setup by 1.536 ns, and the write path from the sample capture still crosses the columns, so global routing overflowed more than without regions; they are not used. Global routing on run R2 did not converge: nine tenths of its overflow lies over the SRAMs, on the nets that this case describes.
+     - runs R1, R2 and R3 (placement and global route)

@@ -111,7 +111,22 @@ The shift-mode hold misses come from paths that the flow never repaired: it repa
     FAIL  lvs          9 of 10 items passed, 2155 s
             fail shorts: 2985 shorts: VDD [_067140_/VDD (823.20, 470.61)] with VSS [_067140_/VSS (823.20, 470.61)] ...
 
-drc and the project group (goals, faults, levels, record) were still running at 17:32 UTC, nearly two hours into the run: the kit's DRC deck with its extra rules runs in tiles on the 4.55 mm2 die. The run's verdict is therefore not recorded here. ``make views`` built the hand-off views from the final database.
+drc and the project group (goals, faults, levels, record) were still running at 17:32 UTC, nearly two hours into the run, when the session that started it ended, and that run ended with it. The whole run was made again on the same final database and GDS (nothing in ``build/mbf_tile`` changed between the two) with ``signoff run signoff/mbf_tile.toml --out build/mbf_tile/signoff/full -j 8 --record`` at commit 04df40c, its pending list already holding the drc row that commit 4558a8a adds, started at 18:17 UTC the next session and ended after 3 h 10 min, of which drc took 10,432 s. Every check before drc gave the same item counts and worst figures as above (compared line by line for antenna, electrical, slack, clocks, routing and lvs). The tool's own lines for the rest and the verdict:
+
+::
+
+    OPEN  drc          3 of 13 items passed, 10432 s
+            fail rule/M2.a: 92 of '5.17. M2.a: Min. Metal2 width: 0.2 μm.' ...
+            fail rule/M2.b: 12100 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' ...
+            fail rule/M3.b: 361 ...   fail rule/M4.b: 150 ...   fail rule/M5.b: 34 ...   fail rule/M5.e: 12 ...
+            fail rule/M2.d: 2 ...     fail rule/metal2_drw_Offgrid: 2 ...   fail rule/V1.b: 1 ...   fail rule/V2.b: 1 ...
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN mbf_tile (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The verdict is SIGNOFF OPEN: every failing check is on the pending list, and the design is not signed off. drc joined the pending list before this run, on the router's own count; its row now carries the deck's figures. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds this run's main figures (setup slack -2.904 ns, hold slack -0.414 ns, wire length 8.99 m, power 169.2 mW, die area 4.554 mm2). ``make views`` built the hand-off views from the final database.
 
 Project checks
 --------------
@@ -149,4 +164,4 @@ What failed or was not checked
 * Setup misses by 2.968 ns at the slow corner and hold by 0.128 ns at the fast corner on the flow's extraction. Case R3-5 (a bank's logic on both sides of its SRAM) is not fixed.
 * The tree stage still names buffers and nets alike; only the final stage renames the nets.
 * Clock targets missed on the routed database: worst clk_core sink 2.975 ns and skew 0.989 ns at the slow corner; four SRAM offsets at the slow corner and two at the fast corner outside 0.15 ns of plan.
-* The sign-off run had no verdict when this record was last written: drc and the project checks had not finished.
+* The whole sign-off run's verdict is SIGNOFF OPEN (22 checks passed; routing, antenna, drc, lvs, slack, clocks and electrical fail and stand in ``signoff/pending``); the design is not signed off.

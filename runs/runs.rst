@@ -77,6 +77,26 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 0
      - 68,726 router violations
      - 2,916,965 (cells and macros, 67 % of the core)
+   * - R2
+     - 15eb732
+     - global route, stopped (no convergence)
+     - 90,738
+     - -0.185 (placement); -0.002 after the tree (estimated)
+     - -0.185 (placement)
+     - +0.031 (after the tree); shift +0.050 fast, +0.148 slow
+     - not cleared after 60 extra iterations; 9,326 to 11,111 in three-iteration probes
+     - not run
+     - 2,947,810 (cells and macros, after shift hold)
+   * - R3
+     - 15eb732
+     - tree stage, stopped (legalization failed)
+     - 90,738
+     - -1.536 (placement, bank regions)
+     - -1,349.2 (placement)
+     - not reached
+     - 18,369 in a three-iteration probe of the placement
+     - not run
+     - 2,676,644 placed
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -113,3 +133,4 @@ Records
 * C1: clock tree and global route, first pass. Wider channels remove the overflow, the skew schedule is built, setup after the tree is still short.
 * P4: wide bank channels with the new lane. Placement timing met on the floorplan that routes.
 * R1: first routed tile, GDS and the whole sign-off run. Clock nets on Metal4 and Metal5, repair after global routing, a router that does not converge on Metal2 and Metal3, and the first verdict.
+* R2 and R3: routability of the bank columns, stopped at global route. The lowest banks face south, scan-shift hold is repaired, and bank regions are tried; global routing does not converge, because nets between the channels and the south area cross the SRAM columns.
