@@ -290,6 +290,21 @@ clean:
 
 FORCE:
 
+# GLOBAL-ROUTE PROBE
+# make gr-probe PROBE_DB=build/mbf_tile/2_place.odb: global route with the flow's reserves and
+# PROBE_ITERATIONS extra iterations, then the overflow map (reports/probe_overflow.png) and its
+# sums by place and by net owner.
+PROBE_DB         ?= $(BUILD)/2_place.odb
+PROBE_ITERATIONS ?= 3
+PROBE_REPORT     ?= $(REPORTS)/probe_congestion.rpt
+.PHONY: gr-probe
+gr-probe:
+	@mkdir -p $(LOGS) $(REPORTS)
+	PROBE_DB=$(PROBE_DB) PROBE_ITERATIONS=$(PROBE_ITERATIONS) PROBE_REPORT=$(PROBE_REPORT) \
+	  $(OPENROAD) flow/gr_probe.tcl 2>&1 | tee $(LOGS)/gr_probe.log
+	$(PYTHON) scripts/overflow_map.py --report $(PROBE_REPORT) --def $(BUILD)/1_1_floorplan.def --macro $(SRAM) \
+	  --macro-lef $(lastword $(CELL_LEFS)) --out $(REPORTS)/probe_overflow.png | tee $(REPORTS)/probe_overflow.txt
+
 # A diagnosis script in the flow's environment: make openroad-script SCRIPT=path.tcl
 .PHONY: openroad-script
 openroad-script:

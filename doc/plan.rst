@@ -295,3 +295,13 @@ The RTL is frozen at commit 15eb732, the last change to ``rtl/``. The runs to GD
      - 4.366 mm2
 
 Any later RTL change needs a reason from a report, a review or a failing test, written in its commit and in the run table.
+
+Floorplan routability (open)
+----------------------------
+
+The SRAM columns block Metal1 to Metal4 and leave Metal5, which runs east-west, as the only layer over a bank, so no net can cross a column from north to south. Each bank channel opens only towards the spine. Every net between a channel and the logic south of the columns (the write path from the sample capture, bank logic and lane logic placed on the far side of a bank) therefore runs round a column's spine end, and the placer, which measures such a net straight through the SRAM, does not see the detour. On run R2's database about nine tenths of the global-route overflow lies over the SRAMs on such nets, and global routing did not converge with the reserves on Metal2 and Metal3 that detailed routing needs (run R1's router kept 68,726 violations with reserves of 0.05). Banks 2 and 6 already face the open area south of their columns (design review, case R3-5).
+
+Options for the next floorplan, each to be judged at global route before detailed routing:
+
+* SRAMs turned by 90 degrees (the macro allows R90) in a row along the north edge, with vertical channels between facing pairs that open to the south, so that the main flow between the banks and the south area runs along the channels and crossings use Metal5 over the macros. The SRAM supply pins on Metal4 then run east-west and need a vertical crossing layer in the macro grid.
+* The present columns with each bank's write path and capture registers placed at its channel's mouth, and lane logic kept out of the channels, for example by placement blockages or regions that hold only non-bank logic out, so that fewer nets cross.

@@ -42,32 +42,46 @@ did not clear it either; the stage was stopped after about 55 minutes. With 0.45
 0.1 the router again restarted after 30 iterations and was stopped after about 30 minutes.
 
 The overflow was read from probes that stop after three extra iterations, on the same databases,
-and sorted by place (``congestion_*.rpt`` of each probe; gcells over an SRAM have no vertical
-capacity, since the SRAM blocks Metal1 to Metal4 and Metal5 runs horizontally):
+and summed by ``scripts/overflow_map.py`` (a gcell counts as over an SRAM when its centre lies on
+one; such gcells have no vertical capacity, since the SRAM blocks Metal1 to Metal4 and Metal5 runs
+east-west):
 
 .. list-table::
    :header-rows: 1
 
-   * - Database, reserves
+   * - Database, reserves on Metal2 to Metal5
      - Overflow (gcell units)
      - Over an SRAM
-     - Nets named there, most first
+     - Owners of the nets there, most first
    * - R1 tree, 0.65/0.5/0.15/0.15
      - 8,641 (Metal4 6,585, Metal2 1,971)
-     - 7,982
-     - logic, lane 0, banks 0, 3, 6 and 2
+     - 7,902
+     - generated logic names, beam 0, banks 0, 3, 6 and 2, clock nets
    * - R2 shift hold, 0.65/0.5/0.15/0.15
      - 11,111
-     - 10,203
-     - logic, lane 1, banks 3, 1 and 7, lanes 2 and 0
+     - 10,080
+     - generated logic names, beam 1, banks 3, 1 and 7, beam 2
    * - R2 shift hold, 0.45/0.35/0.1/0.1
      - 10,038 (Metal4 5,616, Metal2 4,363)
-     - 9,102
-     - logic, lane 1, banks 3, 7 and 1
+     - 9,055
+     - generated logic names, beam 1, banks 3, 7 and 1, beam 2
    * - R2 placement, 0.45/0.35/0.1/0.1
      - 9,326
-     - 8,660
-     - logic, lane 1, banks 3, 7, 0 and 1, lanes 3 and 2
+     - 8,597
+     - generated logic names, beam 1, banks 3 and 7, bank 1, beams 2 and 3
+
+``make gr-probe`` now makes such a probe from committed files (``flow/gr_probe.tcl`` with the
+reserves of ``flow/settings.mk``, then ``scripts/overflow_map.py``). Its output for R2's shift-hold
+database, the last row but one above:
+
+::
+
+    5325 congested gcells, overflow 10038: over a macro 9055, elsewhere 983; {'Horizontal': 52, 'Vertical': 9986}
+    nets in congested gcells over a macro, by owner: logic 4608, beam 1 921, bank 3 799, bank 7 592, bank 1 388, beam 2 343, ...
+
+``r2-overflow.png`` is its map (grey: SRAMs; orange to magenta: overflow of one to four tracks per
+gcell, north up): vertical stripes of overflow over the lowest banks and over banks 0 and 3 of
+each column, and none in the spine or the south area.
 
 Nearly all overflow sits over the SRAMs, on nets that join logic north and south of a bank:
 bank logic placed south of the bank below its channel, lane logic placed in or beside the
@@ -97,8 +111,9 @@ global placement only.
 * The tree stage stopped: after timing repair (setup -2.434 ns before it), legalization could not
   place four of bank 0's flops (DPL-0036) in the full channel.
 * A global-route probe on R3's placement (reserves 0.45/0.35/0.1/0.1, three extra iterations)
-  overflowed more than R2's: 18,369, of it 17,054 over the SRAMs, now on the nets of banks 3, 4,
-  5 and 7 and of ``u_transfer``. With each bank's registers in its channel, the write path from
+  overflowed more than R2's: 18,369, of it 16,729 over the SRAMs by ``scripts/overflow_map.py``
+  (17,054 by a count of capacity-0 gcells over the columns), now on the nets of banks 5, 3, 4 and
+  7 and of ``u_transfer`` (``make gr-probe`` on R3's placement; map in ``r3-overflow.png``). With each bank's registers in its channel, the write path from
   the sample capture in the south still has to reach every channel.
 
 ``BANK_REGIONS`` is left at 0.
