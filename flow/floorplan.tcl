@@ -74,52 +74,89 @@ set lowest [expr {$edge(0) - 2 * $sram_height - $::env(MACRO_GAP)}]
 set edge(3) [expr {$core_bottom + floor(($lowest - $core_bottom) / $row_height + 1e-6) * $row_height}]
 set edge(2) [expr {$edge(3) - $channel}]
 
-set east_x [expr {$core_left + floor(($core_right - $sram_width - $core_left) / $site_width) * $site_width}]
 set placed {}
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {bank\D*(\d+)} $name -> bank] || $bank > 7 || [dict exists $placed $bank]} {
     error "cannot tell the bank of SRAM $name"
   }
-  set x [expr {$bank < 4 ? $core_left : $east_x}]
-  if {$bank % 4 == 2} {
-    set orientation R0
-    set y [expr {$core_bottom + floor(($edge(2) - $sram_height - $core_bottom) / $row_height + 1e-6) * $row_height}]
-  } elseif {$bank % 2} {
-    set orientation R0
-    set y $edge([expr {$bank % 4}])
-  } else {
-    set orientation MX
-    set y [expr {$edge([expr {$bank % 4}]) - $sram_height}]
-  }
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
   dict set placed $bank $inst
 }
 if {[dict size $placed] != 8} {
   error "expected 8 SRAM banks, found [dict size $placed]"
 }
-
-# KEEP-OUTS
-# Rows under each bank and its halo are removed, which also clears the gap between back-to-back banks.
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
-
-# The placer packs the open end of each channel and global routing then overflows there.
-# A soft blockage keeps the mouth for wires and repair buffers.
 set mouth [expr {round($::env(CHANNEL_MOUTH) * $dbu)}]
-foreach {lower upper} {0 1 2 3 4 5 6 7} {
-  set below [[dict get $placed $lower] getBBox]
-  set above [[dict get $placed $upper] getBBox]
-  if {$lower < 4} {
-    set left [expr {[$below xMax] - $mouth}]
-    set right [$below xMax]
-  } else {
-    set left [$below xMin]
-    set right [expr {[$below xMin] + $mouth}]
+
+if {$::env(SRAM_LAYOUT) eq "columns"} {
+  set east_x [expr {$core_left + floor(($core_right - $sram_width - $core_left) / $site_width) * $site_width}]
+  dict for {bank inst} $placed {
+    set x [expr {$bank < 4 ? $core_left : $east_x}]
+    if {$bank % 4 == 2} {
+      set orientation R0
+      set y [expr {$core_bottom + floor(($edge(2) - $sram_height - $core_bottom) / $row_height + 1e-6) * $row_height}]
+    } elseif {$bank % 2} {
+      set orientation R0
+      set y $edge([expr {$bank % 4}])
+    } else {
+      set orientation MX
+      set y [expr {$edge([expr {$bank % 4}]) - $sram_height}]
+    }
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
   }
-  set blockage [odb::dbBlockage_create $block $left [$below yMax] $right [$above yMin]]
-  $blockage setSoft
+  # KEEP-OUTS
+  # Rows under each bank and its halo are removed, which also clears the gap between back-to-back banks.
+  cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+  # The placer packs the open end of each channel and global routing then overflows there.
+  # A soft blockage keeps the mouth for wires and repair buffers.
+  foreach {lower upper} {0 1 2 3 4 5 6 7} {
+    set below [[dict get $placed $lower] getBBox]
+    set above [[dict get $placed $upper] getBBox]
+    if {$lower < 4} {
+      set left [expr {[$below xMax] - $mouth}]
+      set right [$below xMax]
+    } else {
+      set left [$below xMin]
+      set right [expr {[$below xMin] + $mouth}]
+    }
+    set blockage [odb::dbBlockage_create $block $left [$below yMax] $right [$above yMin]]
+    $blockage setSoft
+  }
+} elseif {$::env(SRAM_LAYOUT) eq "row"} {
+  # SRAM ROW (trial)
+  # The banks stand upright (R90 and R270) in one row against the north edge, in pairs whose
+  # pin edges face each other across a channel that opens to the south. Nets between a bank and
+  # the logic south of it then run along its channel, not round a column. Pairs stand at both
+  # core edges and evenly between them.
+  set pair_width [expr {2 * $sram_height + $channel}]
+  set gap [expr {($core_right - $core_left - 4 * $pair_width) / 3.0}]
+  set y [expr {$core_bottom + floor(($core_top - $sram_width - $core_bottom) / $row_height + 1e-6) * $row_height}]
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {$core_left + floor($pair * ($pair_width + $gap) / $site_width) * $site_width}]
+    if {$pair == 3} {
+      set x [expr {$core_left + floor(($core_right - $pair_width - $core_left) / $site_width) * $site_width}]
+    }
+    set left [dict get $placed [expr {2 * $pair}]]
+    set right [dict get $placed [expr {2 * $pair + 1}]]
+    $left setOrient R90
+    $left setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set right_x [expr {$x + $sram_height + floor($channel / $site_width) * $site_width}]
+    $right setOrient R270
+    $right setLocation [expr {round($right_x * $dbu)}] [expr {round($y * $dbu)}]
+    $left setPlacementStatus FIRM
+    $right setPlacementStatus FIRM
+  }
+  cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set left [[dict get $placed [expr {2 * $pair}]] getBBox]
+    set right [[dict get $placed [expr {2 * $pair + 1}]] getBBox]
+    set blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [expr {[$left yMin] + $mouth}]]
+    $blockage setSoft
+  }
+} else {
+  error "SRAM_LAYOUT must be columns or row, not $::env(SRAM_LAYOUT)"
 }
 
 # REPORT

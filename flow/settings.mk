@@ -39,6 +39,9 @@ CHANNEL_HEIGHT   := 132.3
 MACRO_GAP        := 11.34
 MACRO_HALO       := 5.04
 CHANNEL_MOUTH    := 40
+# columns: two columns of four banks against the north corners (runs R1 to R3).
+# row: the banks upright in one row against the north edge, channels open to the south (trial).
+SRAM_LAYOUT      := columns
 TRACK_X_PITCH    := 0.48
 TRACK_Y_PITCH    := 0.42
 

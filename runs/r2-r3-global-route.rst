@@ -1,5 +1,5 @@
-R2 and R3: routability of the bank columns, stopped at global route
-===================================================================
+R2 to R4: routability of the bank columns, stopped at global route
+==================================================================
 
 Run R1 routed with global-route reserves of 0.05 on every layer: global routing ended without
 overflow, but detailed routing kept 68,726 violations, most of them Metal2 spacing and shorts.
@@ -118,6 +118,34 @@ global placement only.
 
 ``BANK_REGIONS`` is left at 0.
 
+Reserves lowered beside the column ends (probe)
+-----------------------------------------------
+
+A probe on R2's shift-hold database kept the reserves of 0.45/0.35/0.1/0.1 but lowered every
+layer to 0.05 in two strips of the spine beside the column ends (x 805 to 1010 um and 1668 to
+1873 um, y 880 um to the core top), where the detours run. It had not cleared its overflow after
+30 extra iterations and restarted; it was stopped. More room beside the columns alone does not
+make the router take the detours.
+
+R4: banks upright in one row (``SRAM_LAYOUT`` = row, trial)
+-----------------------------------------------------------
+
+The banks stand upright (R90 and R270) against the north edge in four facing pairs, each pair's
+channel of 132 um opening to the south, pairs at both core edges and 388 um apart. The SRAM grid
+meets the banks' Metal4 supply pins from the TopMetal1 straps (``PSM-0040``: all shapes on VDD and
+VSS connected). Setup after ``place_detail`` is -0.255 ns (TNS -0.668 ns; R2 -0.185 ns). The
+global-route probe (``make gr-probe`` on ``2_place.odb``, reserves 0.45/0.35/0.1/0.1) is worse than
+the columns:
+
+::
+
+    10016 congested gcells, overflow 29833: over a macro 27841, elsewhere 1992; {'Horizontal': 28411, 'Vertical': 1422}
+    Metal3 18,802 and Metal5 9,608 of it
+
+The map (``r4-overflow.png``) shows why: the logic between the pairs is now cut off east and west,
+and its traffic crosses the upright banks on Metal5 alone, while the north-south nets run freely.
+The row layout in this form is not used; ``SRAM_LAYOUT`` stays ``columns``.
+
 Conclusions
 -----------
 
@@ -129,3 +157,4 @@ Conclusions
 * Global-route reserves are judged after that fix. R1's router map says Metal2 needs reserve
   anyway.
 * Scan-shift hold is repaired by the new stage (before routing, estimated parasitics).
+* Turning the banks upright moves the problem from north-south to east-west traffic (R4).
