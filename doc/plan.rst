@@ -303,5 +303,5 @@ The SRAM columns block Metal1 to Metal4 and leave Metal5, which runs east-west, 
 
 Options for the next floorplan, each to be judged at global route before detailed routing:
 
-* SRAMs turned by 90 degrees (the macro allows R90) in a row along the north edge, with vertical channels between facing pairs that open to the south. Tried as run R4 (``SRAM_LAYOUT`` = row) with the pairs spread across the edge: it made the east-west traffic of the logic between the pairs cross the banks on Metal5 alone, and its global-route probe overflowed three times as much as the columns (29,833). A row would need the pairs side by side, so that no logic sits between them.
+* SRAMs turned by 90 degrees (the macro allows R90) in a row along the north edge, with vertical channels between facing pairs that open to the south. Tried as run R4 (``SRAM_LAYOUT`` = row) with the pairs spread across the edge: it made the east-west traffic of the logic between the pairs cross the banks on Metal5 alone, and its global-route probe overflowed three times as much as the columns (29,833). With the pairs back to back in the middle of the edge (run R5) the logic on either side crossed the block of banks instead, and the probe overflowed 42,342. Upright banks are therefore not used.
 * The present columns with each bank's write path and capture registers placed at its channel's mouth, and lane logic kept out of the channels, for example by placement blockages or regions that hold only non-bank logic out, so that fewer nets cross.

@@ -128,14 +128,21 @@ if {$::env(SRAM_LAYOUT) eq "columns"} {
   # SRAM ROW (trial)
   # The banks stand upright (R90 and R270) in one row against the north edge, in pairs whose
   # pin edges face each other across a channel that opens to the south. Nets between a bank and
-  # the logic south of it then run along its channel, not round a column. Pairs stand at both
-  # core edges and evenly between them.
+  # the logic south of it then run along its channel, not round a column. With SRAM_PAIR_GAP
+  # "spread" the pairs stand at both core edges and evenly between them (run R4); with a number
+  # they stand that far apart, back to back, centred on the north edge.
   set pair_width [expr {2 * $sram_height + $channel}]
-  set gap [expr {($core_right - $core_left - 4 * $pair_width) / 3.0}]
+  if {$::env(SRAM_PAIR_GAP) eq "spread"} {
+    set gap [expr {($core_right - $core_left - 4 * $pair_width) / 3.0}]
+    set start $core_left
+  } else {
+    set gap $::env(SRAM_PAIR_GAP)
+    set start [expr {($core_left + $core_right - 4 * $pair_width - 3 * $gap) / 2.0}]
+  }
   set y [expr {$core_bottom + floor(($core_top - $sram_width - $core_bottom) / $row_height + 1e-6) * $row_height}]
   for {set pair 0} {$pair < 4} {incr pair} {
-    set x [expr {$core_left + floor($pair * ($pair_width + $gap) / $site_width) * $site_width}]
-    if {$pair == 3} {
+    set x [expr {$core_left + floor(($start - $core_left + $pair * ($pair_width + $gap)) / $site_width) * $site_width}]
+    if {$pair == 3 && $::env(SRAM_PAIR_GAP) eq "spread"} {
       set x [expr {$core_left + floor(($core_right - $pair_width - $core_left) / $site_width) * $site_width}]
     }
     set left [dict get $placed [expr {2 * $pair}]]

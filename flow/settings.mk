@@ -42,6 +42,9 @@ CHANNEL_MOUTH    := 40
 # columns: two columns of four banks against the north corners (runs R1 to R3).
 # row: the banks upright in one row against the north edge, channels open to the south (trial).
 SRAM_LAYOUT      := columns
+# Row layout only: spread, or the gap in um between back-to-back pairs, centred. A gap must be
+# under twice MACRO_HALO, so that no sliver of row remains (11.34 left rows of 1.26 um, PDN-0179).
+SRAM_PAIR_GAP    := spread
 TRACK_X_PITCH    := 0.48
 TRACK_Y_PITCH    := 0.42
 

@@ -1,4 +1,4 @@
-R2 to R4: routability of the bank columns, stopped at global route
+R2 to R5: routability of the bank columns, stopped at global route
 ==================================================================
 
 Run R1 routed with global-route reserves of 0.05 on every layer: global routing ended without
@@ -144,7 +144,23 @@ the columns:
 
 The map (``r4-overflow.png``) shows why: the logic between the pairs is now cut off east and west,
 and its traffic crosses the upright banks on Metal5 alone, while the north-south nets run freely.
-The row layout in this form is not used; ``SRAM_LAYOUT`` stays ``columns``.
+The row layout in this form is not used.
+
+R5: the upright pairs back to back (``SRAM_PAIR_GAP`` = 9.6, trial)
+-------------------------------------------------------------------
+
+The same row with the four pairs 9.6 um apart, centred on the north edge (x 587 to 2095 um), so
+that no logic lies between them. A gap of 11.34 um first left rows of 1.26 um between the pairs'
+halos, which the power grid could not connect (``[ERROR PDN-0179] Unable to repair all
+channels``); 9.6 um, under twice the halo, leaves none. Setup after ``place_detail`` is -0.927 ns
+(TNS -80.6 ns), and the probe is worse again:
+
+::
+
+    13813 congested gcells, overflow 42342: over a macro 36432, elsewhere 5910; {'Horizontal': 33019, 'Vertical': 9323}
+
+The logic west and east of the block of banks now joins across 1,508 um of SRAM, on Metal5 alone
+(``r5-overflow.png``). ``SRAM_LAYOUT`` stays ``columns``.
 
 Conclusions
 -----------
@@ -157,4 +173,4 @@ Conclusions
 * Global-route reserves are judged after that fix. R1's router map says Metal2 needs reserve
   anyway.
 * Scan-shift hold is repaired by the new stage (before routing, estimated parasitics).
-* Turning the banks upright moves the problem from north-south to east-west traffic (R4).
+* Turning the banks upright moves the problem from north-south to east-west traffic (R4, R5).

@@ -107,6 +107,16 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 29,833 in a three-iteration probe of the placement
      - not run
      - 2,716,182 placed
+   * - R5
+     - 15eb732
+     - detailed placement, upright pairs back to back (trial)
+     - 90,738
+     - -0.927
+     - -80.591
+     - not reached
+     - 42,342 in a three-iteration probe of the placement
+     - not run
+     - see record
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -143,4 +153,4 @@ Records
 * C1: clock tree and global route, first pass. Wider channels remove the overflow, the skew schedule is built, setup after the tree is still short.
 * P4: wide bank channels with the new lane. Placement timing met on the floorplan that routes.
 * R1: first routed tile, GDS and the whole sign-off run. Clock nets on Metal4 and Metal5, repair after global routing, a router that does not converge on Metal2 and Metal3, and the first verdict.
-* R2 to R4: routability of the bank columns, stopped at global route. The lowest banks face south, scan-shift hold is repaired, bank regions and an upright row of banks are tried; global routing does not converge, because nets between the channels and the south area cross the SRAM columns, and the row makes east-west nets cross the banks instead.
+* R2 to R5: routability of the bank columns, stopped at global route. The lowest banks face south, scan-shift hold is repaired, bank regions and an upright row of banks are tried; global routing does not converge, because nets between the channels and the south area cross the SRAM columns, and the row makes east-west nets cross the banks instead.
