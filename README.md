@@ -6,7 +6,7 @@
 
 The picture is the routed tile of run R1 (Metal2 blue, Metal3 green, Metal4 yellow, Metal5 violet, TopMetal1 straps red): two SRAM columns against the north-west and north-east corners with their bank channels, the logic spine between them, and the sample pins along the south edge.
 
-**Status: not signed off.** The whole flow runs from RTL to GDS (`make gds`), and run R1 made a GDS of the full-size tile. Its layout is not clean: detailed routing was stopped after two iterations with 68,726 router violations, setup misses by 2.968 ns at the slow corner on the flow's own extraction, and 239 nets break the antenna rules. The whole `signoff run` on that GDS ended with **SIGNOFF OPEN**: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail, each listed in `signoff/pending` with its figure (run R1 and its record). Runs R2 and R3 tried the fixes for routing and stopped at global route: nets between the bank channels and the logic south of the SRAM columns have to run round the columns' ends, and global routing does not converge with the reserves that detailed routing needs (record R2 to R5).
+**Status: not signed off.** The whole flow runs from RTL to GDS (`make gds`), and run R1 made a GDS of the full-size tile. Its layout is not clean: detailed routing was stopped after two iterations with 68,726 router violations, setup misses by 2.968 ns at the slow corner on the flow's own extraction, and 239 nets break the antenna rules. The whole `signoff run` on that GDS ended with **SIGNOFF OPEN**: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail, each listed in `signoff/pending` with its figure (run R1 and its record). Runs R2 to R5 tried fixes for routing and stopped at or before global route: nets between the bank channels and the logic south of the SRAM columns have to run round the columns' ends, and global routing does not converge with the reserves that detailed routing needs (record R2 to R5). R1's GDS comes from the flow of commit 3ba3399; the flow as it stands now (banks 2 and 6 turned, shift-hold stage, new reserves) has not yet made a GDS, and its global-route stage does not converge on the present floorplan.
 
 **RTL freeze.** The RTL is frozen at commit 15eb732, with the outline that 53 % starting utilization gives: die 2683.20 x 1697.22 um (4.554 mm2), core 2642.88 x 1651.86 um (implementation plan, section RTL freeze). Later RTL changes need a reason from a report, a review or a failing test. Coverage (90 % of lines and branches) is checked in CI by `make ci` from the freeze on.
 
