@@ -210,7 +210,7 @@ Crossings between ``pclk`` and ``clk_core`` carry only levels through two-stage 
 Main sizes
 ----------
 
-The first synthesis fixed the sizes below (run P2 in the run table). ``LANES`` is 32, because only 32 lanes give two partial beams per core cycle. Smaller values were synthesized for the record and are listed with the runs.
+The sizes below come from the synthesis of the frozen RTL (commit 15eb732, run R1 in the run table). ``LANES`` is 32, because only 32 lanes give two partial beams per core cycle. Smaller values were synthesized for the record and are listed with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -219,14 +219,14 @@ The first synthesis fixed the sizes below (run P2 in the run table). ``LANES`` i
      - Value
      - Derivation
    * - standard cells
-     - 91,276 cells, 1,574,556 um2
+     - 90,738 cells, 1,568,307 um2
      - synthesis at the slow corner, 18,654 flops
    * - SRAMs
      - 745,444 um2
      - eight 784.48 x 118.78 um macros
    * - core
      - 2642.88 x 1651.86 um
-     - (1,574,556 + 745,444) / 0.53 = 4.38 mm2 at 1.6:1, rounded to rows and sites
+     - (1,568,307 + 745,444) / 0.53 = 4.366 mm2 at 1.6:1, rounded to rows and sites
    * - die
      - 2683.20 x 1697.22 um
      - core plus 20.16 um (x) and 22.68 um (y) for the power ring, on the site and row grids
@@ -237,7 +237,9 @@ The first synthesis fixed the sizes below (run P2 in the run table). ``LANES`` i
      - about 1,040 um
      - core width less two SRAM columns and their halos
 
-The flops are most of the area: window chain and stream registers, spare holds, write buffers, and the steering copies (staging, capture, pending, request, pass, hand-off and lane). The plan's first estimate of 33,000 cells assumed about 13,000 flops and a far smaller request pass and lane.
+The flops are most of the area: window chain and stream registers, spare holds, write buffers, and the steering copies (staging, capture, pending, request, pass, hand-off and lane).
+
+The planned size of the tile is therefore the measured 90,738 cells, not the first estimate of about 33,000. That estimate assumed about 13,000 flops and a far smaller request pass and lane. The tile has 18,654 flops, and most of the difference lies in the per-beam steering copies and the 32 lanes, which the function needs at ``LANES`` = 32. We neither pad nor cut the design to meet the estimate. The specification's bound on synthesis (a planned size of 66,000 cells, of which 1.5 times is allowed) holds the measured count.
 
 Latency budget
 ~~~~~~~~~~~~~~

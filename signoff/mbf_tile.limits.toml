@@ -74,3 +74,9 @@ max = 22
 [[goal]]
 figure = "bench_misses"
 max = 0
+
+# Outline frozen at RTL freeze: 53 % starting utilization, 1.6:1, long edge south.
+[[goal]]
+figure = "die_area_um2"
+min = 4553000
+max = 4555000

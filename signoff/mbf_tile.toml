@@ -8,11 +8,6 @@ synth = "build/mbf_tile/synth.v"
 odb = "build/mbf_tile/final.odb"
 gds = "build/mbf_tile/final.gds"
 
-# The outline fixed at RTL freeze (implementation plan, section RTL freeze).
-[[goal]]
-figure = "die_area_um2"
-max = 4553981
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
