@@ -1,27 +1,222 @@
 Integration notes
 =================
 
-The tile is delivered as a hard block with GDS, LEF, Liberty, a gate netlist, SPEF and one SDC for each mode. It is one of 64 tiles in the probe ASIC, and its neighbours on the west, north and east sides are the pitch-matched element array, so every wide interface sits on the south edge.
+The tile is delivered as a hard block with GDS, an abstract LEF, Liberty views at the slow and the fast corner, a gate netlist, SPEF at both corners and one SDC for each mode (function and scan shift). It is one of 64 tiles in the probe ASIC. Its neighbours on the west, north and east sides are the pitch-matched element array, so every wide interface sits on the south edge. The outline is frozen at 2683.20 x 1697.22 um (Implementation plan of mbf_tile, section RTL freeze), with the core at (20.16, 22.68) um and 2642.88 x 1651.86 um in size.
+
+Figures that come from a layout are taken from run R1, the first routed run in the run table. Its layout is not clean and the block is not signed off (see Open items), so these figures will be replaced by those of the release run. The pin rules, budgets and supply rules below do not depend on the run.
 
 Placement and pins
 ------------------
 
-* The south edge carries, west to east: ``smp_data`` by element (subaperture A row by row, then B, element 0 westmost), ``smp_valid``, ``clk_smp`` and ``rst_smp_n``, ``clk_core`` and ``rst_core_n``, then the beam outputs in the sum chain's bit order (``beam_valid``, ``beam_index``, ``beam_miss``, ``beam_a``, ``beam_b``, each bus LSB first).
-* The west edge carries APB and scan.
-* Signals use Metal1 to Metal5 only. The block's supply pins are TopMetal1 straps. TopMetal2 is free for the chip, which must feed the straps from its own TopMetal2 grid.
-* The block's TopMetal1 straps run north-south, 2.2 um wide, with one VDD and one VSS strap in every 75.6 um. The chip's TopMetal2 grid is taken to run east-west with one VDD and one VSS strap in every 151.2 um, VDD a quarter pitch and VSS three quarters of a pitch above the core's lower edge, and a via array at every crossing with a strap of the same net. The block's static IR drop (limit 3 % per rail) is judged with the supply fed at those crossings only; the chip's own drop down to TopMetal2 comes on top.
+Signal pins sit on the south and west edges only. Each pin is a 0.2 um wide, 0.8 um deep rectangle on the die edge, centred on a routing track. The pins of each group are spread evenly over a fraction of the core width (south) or over a span of the core height (west), so the positions below are those of run R1's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group, in order
+     - Layer
+     - Span (um from the die's south-west corner)
+     - Span (fraction of the die edge)
+     - Pin pitch in R1, about
+   * - south
+     - ``smp_data[0]`` to ``smp_data[319]``, ``smp_valid``
+     - Metal2
+     - x = 73.02 to 1605.89
+     - 0.0272 to 0.5985
+     - 4.8 um
+   * - south
+     - ``clk_smp``, ``rst_smp_n``, ``clk_core``, ``rst_core_n``
+     - Metal2
+     - x = 1632.32 to 1711.60
+     - 0.6083 to 0.6379
+     - 20 um
+   * - south
+     - ``beam_valid``, ``beam_index[2:0]``, ``beam_miss[1:0]``, ``beam_a[15:0]``, ``beam_b[15:0]``
+     - Metal2
+     - x = 1870.18 to 2557.32
+     - 0.6970 to 0.9531
+     - 18 um
+   * - west
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal3
+     - y = 42.68 to 895.68 (R1)
+     - 0.0251 to 0.5277 (R1)
+     - 8.4 um
+
+The south spans are set as fractions of the core width (0.02 to 0.60, 0.61 to 0.64 and 0.70 to 0.96), counted from the core's west edge at x = 20.16 um. The west span starts 20 um above the core's lower edge and ends 20 um below the halo of the lowest SRAM, so its upper end follows the floorplan, which is still being changed. In run R1 it ends at y = 895.68 um.
+
+The order of the pins is as follows:
+
+* South edge, west to east: ``smp_data`` bit 0 to bit 319, that is element 0 westmost and each element's ten bits LSB first (subaperture A row by row, then B), then ``smp_valid``, ``clk_smp``, ``rst_smp_n``, ``clk_core``, ``rst_core_n``, and then the beam outputs in the sum chain's bit order (``beam_valid``, ``beam_index``, ``beam_miss``, ``beam_a``, ``beam_b``, each bus LSB first).
+* West edge, south to north: APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``), then ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, each bus LSB first.
+
+Supply
+~~~~~~
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. Both supply pins are TopMetal1 straps that run north to south, 2.2 um wide, with one ``VDD`` and one ``VSS`` strap in every 75.6 um (35 straps of each net). The TopMetal1 sides of the block's power ring (5 um wide, next to the west and east edges) belong to the same pins. In run R1's abstract the first ``VSS`` strap lies at x = 32.66 um, the first ``VDD`` strap at x = 70.46 um, and the straps run from y = 6.18 to 1691.04 um.
+
+The chip feeds the block from its own TopMetal2 grid:
+
+* TopMetal2 straps run east to west, one ``VDD`` and one ``VSS`` strap in every 151.2 um.
+* ``VDD`` straps lie a quarter pitch (37.8 um) and ``VSS`` straps three quarters of a pitch (113.4 um) above the core's lower edge, that is at y = 60.48 um and y = 136.08 um and every 151.2 um above.
+* A TopVia2 array must be placed at every crossing with a TopMetal1 strap of the same net. The R1 grid gives 385 such crossings for each net. The sign-off configuration lists them as the supply feed points, generated from the block's grid by ``scripts/power_sources.py``.
+
+The block's share of the specification's IR-drop limit is 3 % of the supply on each rail, counted from these crossings. Run R1's static analysis, with ideal supplies at the 385 crossings of each rail, gave 0.134 % on ``VDD`` and 0.139 % (1.67 mV) on ``VSS`` at 1.2 V and 169.2 mW. This figure is an estimate (see Estimates). The chip's own drop from its supply down to TopMetal2 comes on top of the block's drop, because the drops of the levels add. The chip must therefore hold its TopMetal2 at the crossings within what remains of the total budget after the block's 3 %.
+
+Routing layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The block routes its signals on Metal1 to Metal5 and builds its supply grid on Metal1, Metal5 and TopMetal1. The chip must leave Metal1 to Metal5 and TopMetal1 free over the block.
+* TopMetal2 belongs to the chip. Apart from the feed straps above, the chip may route over the block on TopMetal2.
+* The abstract places obstructions on Metal1 to Metal5 and TopMetal1 over the block apart from the pins. Note that in run R1's abstract the obstruction ends at (2682.865, 1691.04) um, 0.335 um short of the east edge and 6.18 um short of the north edge. The chip must treat the whole outline as blocked on those layers all the same.
+* Signal pins are reached from outside the outline on their own layer (Metal2 on the south edge, Metal3 on the west edge).
 
 Clocks
 ------
 
-* ``clk_core`` (140 MHz) and ``clk_smp`` (17.5 MHz) must come from the same generator, with ``clk_smp`` rising on ``clk_core`` rising edges. The sample transfer between them is a timed path, so the two clocks must arrive at the tile's pins within the skew that the Liberty view's clock arcs assume. They are not synchronized inside.
-* ``pclk`` is asynchronous to both.
-* In scan shift all three clocks run at 25 MHz.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Relation
+   * - ``clk_core``
+     - 7.142 ns (140 MHz)
+     - chip clock generator
+     - master
+   * - ``clk_smp``
+     - 57.136 ns (17.5 MHz)
+     - the same generator, through the ADC bank
+     - ``clk_core``/8, rising on ``clk_core`` rising edges
+   * - ``pclk``
+     - 40 ns (25 MHz)
+     - probe controller
+     - asynchronous to both
+
+``clk_core`` and ``clk_smp`` are not synchronized inside the block. The sample transfer from ``clk_smp`` to ``clk_core`` is an ordinary timed path, with one core period for setup and hold checked at the common edge. The block is timed with both clocks rising together at its pins. A ``clk_smp`` edge that reaches the block's pin ahead of ``clk_core`` takes from the transfer's hold margin, and one that comes late takes from its setup margin. In run R1 the transfer kept a hold slack of only -0.005 ns at the fast corner and a setup slack of 1.645 ns at the slow corner (Skew schedule of mbf_tile, section Slack of the paths behind each offset), so the chip must deliver ``clk_smp`` aligned with ``clk_core`` at the pins and never ahead of it. The block's own schedule of its clock tree, which delays ``clk_smp`` to land just after the transfer registers, is given in the skew schedule (Skew schedule of mbf_tile, section Schedule).
+
+In scan shift all three clocks run at 25 MHz from one tester edge.
+
+Mean clock arrival
+~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The SDC takes this arrival from ``at_mean_arrival``, which picks the register whose clock arrives nearest the mean of all registers of that clock (SRAMs and clock gates left out). The figures below are that mean, midway between early and late arrival, after the block's clock pin. They were measured on run R1's routed database and extracted SPEF with ``scripts/port_clock_arrival.tcl``, one OpenROAD session per corner in function mode. The last two columns give the range of the registers on the budgeted port paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Mean arrival, slow
+     - Mean arrival, fast
+     - Port registers, slow
+     - Port registers, fast
+   * - ``clk_core``
+     - 17,603
+     - 2.024 ns
+     - 0.878 ns
+     - 1.901 to 1.981 ns
+     - 0.834 to 0.874 ns
+   * - ``clk_smp``
+     - 326
+     - 1.867 ns
+     - 0.790 ns
+     - 1.835 to 1.918 ns
+     - 0.772 to 0.808 ns
+   * - ``pclk``
+     - 725
+     - 1.231 ns
+     - 0.533 ns
+     - 0.717 to 1.312 ns
+     - 0.312 to 0.558 ns
+
+The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and -40 C.
+
+Port budgets
+------------
+
+The budgets of the function mode are given below. Every input is driven by a ``sg13g2_buf_4`` and every output carries 20 fF. Input delays count from the clock edge at the mean register arrival above, and output delays are required before the next such edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max / min)
+     - Output delay (max / min)
+   * - ``smp_data[319:0]``, ``smp_valid``
+     - ``clk_smp``
+     - 25.0 / 0.0 ns
+     -
+   * - ``beam_valid``, ``beam_index``, ``beam_miss``, ``beam_a``, ``beam_b``
+     - ``clk_core``
+     -
+     - 3.2 / 0.0 ns
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - ``pclk``
+     - 16.0 / 0.0 ns
+     -
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     -
+     - 16.0 / 0.0 ns
+
+For example, the samples of a period must be stable at the pins from the ``clk_smp`` edge until 25 ns after it reaches the block's registers, which in run R1 is 26.867 ns after the edge at the ``clk_smp`` pin at the slow corner. The beam outputs are valid 3.2 ns before the next ``clk_core`` edge at the block's registers, so the chip has 3.2 ns from the pin to its own capture, counted against that edge.
+
+The resets, ``test_mode``, ``scan_en`` and ``scan_in`` are static in function mode. Each keeps a bound of one core period (7.142 ns, clock latency ignored) and has no hold check. ``scan_out`` has the same bound. The clock uncertainties used for setup are 0.2143 ns on ``clk_core``, 1.7143 ns on ``clk_smp`` and 1.2 ns on ``pclk``, and 0.05 ns for hold, with 5 % early and late derates.
+
+In scan shift (``test_mode`` and ``scan_en`` high, 40 ns on every clock) the tester drives and strobes every data pin 16 ns after the shift edge. ``scan_in`` and ``scan_out`` are timed against ``clk_core``, and the other ports against their own clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max / min)
+     - Output delay (max / min)
+   * - ``scan_in[7:0]``
+     - ``clk_core``
+     - 16.0 / 0.0 ns
+     -
+   * - ``scan_out[7:0]``, beam outputs
+     - ``clk_core``
+     -
+     - 16.0 / 0.0 ns
+   * - ``smp_data``, ``smp_valid``
+     - ``clk_smp``
+     - 16.0 / 0.0 ns
+     -
+   * - APB inputs and outputs
+     - ``pclk``
+     - 16.0 / 0.0 ns
+     - 16.0 / 0.0 ns
+
+The resets are held still during shift and keep a bound of one shift period (40 ns) without a hold check.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released inside the tile after two edges of its own clock, which must be running for the release to take effect. The effect of each reset alone is given in the interface note (Interface of mbf_tile, Resets). After ``rst_core_n`` the core aligns itself to ``clk_smp`` and software must commit its steering again, because the core's pending set is cleared.
+Each reset is active low, asserted asynchronously and released inside the block through a two-stage synchronizer of its own clock, which must be running for the release to take effect. Every reset must be held low for at least four cycles of each clock that it acts on, and ``rst_core_n`` also for at least four ``pclk`` cycles. The effect of each reset alone is given in full in the interface note (Interface of mbf_tile, section Resets) and is summarized here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Effect when asserted alone
+   * - ``rst_core_n``
+     - ``clk_core``
+     - The core pipeline, miss counters, counter snapshot, pending set and steering copies clear, and the beam outputs are zero. APB accesses to core state complete with ``pslverr`` and a pending commit is lost, while the staging registers keep their values. After release the core aligns to ``clk_smp`` and ``beam_valid`` stays low until a new line starts.
+   * - ``rst_smp_n``
+     - ``clk_smp``
+     - The capture registers clear at the third ``clk_smp`` edge after assertion. The periods captured at the first two edges are delivered, and the invalid periods that follow end the line. After release the first valid period starts a new line.
+   * - ``presetn``
+     - ``pclk``
+     - The staging registers return to zero and the APB side of both handshakes returns to idle. A commit that the core has not yet kept is lost. The core keeps its pending set, and the counters and the data path are not affected.
+
+After ``rst_core_n`` the software must commit its steering again, because the core's pending set is cleared.
 
 Sum chain
 ---------
@@ -34,3 +229,50 @@ Software
 * Write the staging registers, then ``COMMIT.GO``. Poll ``STATUS.COMMIT_BUSY`` until it reads zero before relying on the commit. The commit is used from the next line start on.
 * Miss counters saturate at 65535 and clear with ``COMMIT.CLEAR``.
 * ``CORE_STATUS.PHASE_ERROR`` means that ``clk_smp`` moved against ``clk_core``. Only ``rst_core_n`` realigns the tile.
+
+Scan
+----
+
+The block has eight scan chains, each within one clock domain, from ``scan_in[i]`` to ``scan_out[i]``. Every flop is on a chain and the SRAMs are not scanned. In functional mode ``test_mode`` and ``scan_en`` must be held low. For shift both are high: ``test_mode`` bypasses the reset synchronizers and holds the SRAMs idle, and ``scan_en`` opens every clock gate. All three clocks shift at 25 MHz from one tester edge, and the resets are held still.
+
+The chains are stitched by the flow after placement, so their order changes with every layout, and the lengths of the release netlist come with its scan report. Run R1 stitched them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops in R1
+   * - 0 to 5
+     - ``clk_core``
+     - 2,934, 2,934, 2,934, 2,933, 2,934, 2,934
+   * - 6
+     - ``clk_smp``
+     - 326
+   * - 7
+     - ``pclk``
+     - 725
+
+The ``clk_core`` chains are balanced to within two flops, and the longest chain sets the shift length (2,934 cycles in R1, 117.4 us at 25 MHz). A pattern shifted through all eight chains of R1's final netlist in simulation (SCAN SHIFT PASS). Only shift is constrained. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own.
+
+Estimates
+---------
+
+The kit's SRAM (``RM_IHPSG13_1P_256x64_c2_bm_bist``) has Liberty views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast corner, but its fast view is characterized at 1.32 V and -55 C, against -40 C for the standard cells. Its layout enters the block's timing and power analysis through its abstract and its Liberty only. The following figures rest on these models and are estimates:
+
+* every fast-corner figure that passes through an SRAM timing arc or pin, among them the SRAM clock latencies and offsets and the read and address side slacks at the fast corner in the skew schedule;
+* the power of 169.2 mW (run R1, typical corner, function workload), whose SRAM share of 36.5 mW comes from the SRAM's typical Liberty;
+* the IR drop of 0.134 % and 0.139 % (run R1), which uses that power and sees the SRAMs only through their abstract supply pins.
+
+Open items
+----------
+
+The block is not signed off. Run R1's whole sign-off run ended SIGNOFF OPEN, and every failing check is listed as pending with its figure. The classes are:
+
+* antenna (239 nets over the ratio after routing),
+* electrical (slew and capacitance limits, SRAM address slew at the fast corner among them),
+* slack (function-mode setup at the slow corner, function-mode hold, and hold and output hold in scan shift),
+* clocks (clock-pin slew at the typical corner),
+* routing, LVS and DRC, because the detailed route of run R1 was stopped with 68,726 violations.
+
+Beyond sign-off, run R1 missed the project's own clock targets: the worst ``clk_core`` sink (2.975 ns against 2.7 ns) and the register skew at the slow corner, four SRAM offsets at the slow corner and two at the fast corner, and ``clk_smp`` landed 0.070 ns before the transfer registers instead of 0.1 ns after them (Skew schedule of mbf_tile, section Schedule). The floorplan inside the block is being changed, which can move the upper end of the west pin span. Every figure taken from run R1 here will be replaced by the release run's.

@@ -298,12 +298,95 @@ The RTL is frozen at commit 15eb732, the last change to ``rtl/``. The runs to GD
 
 Any later RTL change needs a reason from a report, a review or a failing test, written in its commit and in the run table.
 
-Floorplan routability (open)
-----------------------------
+Floorplan
+---------
 
-The SRAM columns block Metal1 to Metal4 and leave Metal5, which runs east-west, as the only layer over a bank, so no net can cross a column from north to south. Each bank channel opens only towards the spine. Every net between a channel and the logic south of the columns (the write path from the sample capture, bank logic and lane logic placed on the far side of a bank) therefore runs round a column's spine end, and the placer, which measures such a net straight through the SRAM, does not see the detour. On run R2's database about nine tenths of the global-route overflow lies over the SRAMs on such nets, and global routing did not converge with the reserves on Metal2 and Metal3 that detailed routing needs (run R1's router kept 68,726 violations with reserves of 0.05). Banks 2 and 6 already face the open area south of their columns (design review, case R3-5).
+The SRAMs block Metal1 to Metal4, and Metal5, which runs east-west, is the only signal layer over a bank. Every SRAM signal pin lies on one long edge of the macro. The floorplan therefore turns each pin edge towards the logic it serves, with no SRAM between them, and follows the data flow: samples enter at the south-west, the write path runs to each bank, window reads go to the lanes, and the beams leave at the south-east.
 
-Options for the next floorplan, each to be judged at global route before detailed routing:
+Arrangement
+~~~~~~~~~~~
 
-* SRAMs turned by 90 degrees (the macro allows R90) in a row along the north edge, with vertical channels between facing pairs that open to the south. Tried as run R4 (``SRAM_LAYOUT`` = row) with the pairs spread across the edge: it made the east-west traffic of the logic between the pairs cross the banks on Metal5 alone, and its global-route probe overflowed three times as much as the columns (29,833). With the pairs back to back in the middle of the edge (run R5) the logic on either side crossed the block of banks instead, and the probe overflowed 42,342. Upright banks are therefore not used.
-* The present columns with each bank's write path and capture registers placed at its channel's mouth, and lane logic kept out of the channels, for example by placement blockages or regions that hold only non-bank logic out, so that fewer nets cross.
+* The eight banks stand upright against the north edge, subaperture A (banks 0 to 3) in the north-west corner and B (banks 4 to 7) in the north-east corner.
+* Banks 4s+2l (R90, pins east) and 4s+2l+1 (R270, pins west) face each other across a channel, and the channel opens to the south. Lane l of subaperture s sweeps exactly these two banks (rows 2l and 2l+1), so the lanes of a pair sit below its channel mouth.
+* The two pairs of a subaperture stand back to back, 9.6 um apart, and the two groups meet in the middle of the north edge. No logic lies between or behind the pairs.
+* Each channel holds the logic of its two banks for global placement (a region per channel): read registers, spare holds, write buffers, frame sequencers and arbiters, and every cell whose whole fan-out ends in one of the banks or whose whole fan-in starts there.
+* The band south of the banks, 866 um high, holds the sample capture and transfer under the sample pins, the request pass, the lanes and accumulators under the channel mouths, the output stage by the beam pins and the APB block by its west-edge pins.
+* A soft blockage 40 um deep keeps the mouth of each channel for wires and repair buffers.
+* The SRAM clock branch runs from the ``clk_core`` pin along the channel mouths and up each channel to the two clock pins of its pair.
+
+Channel width
+~~~~~~~~~~~~~
+
+Per pair of banks, the width follows from the area of the bank logic and from the nets that leave through the mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - bank logic of a pair
+     - 151,000 to 152,400 um2
+     - region report of global placement (run R7)
+   * - channel area for half fill
+     - 304,000 um2
+     - repair and tree buffers need the rest
+   * - channel height
+     - 784.48 um
+     - the macro's long edge
+   * - width for area
+     - 388 um
+     - 304,000 / 784.48
+   * - nets through the mouth
+     - about 830
+     - ports of two banks and their arbiters (about 170 inputs and 245 outputs each)
+   * - vertical tracks per um
+     - 3.0
+     - Metal2 and Metal4 at 0.48 um pitch with 0.45 and 0.1 reserved for global routing
+   * - width for the nets
+     - 275 um
+     - 830 / 3.0
+   * - widest channel that fits
+     - 418.08 um
+     - (2642.88 - 4 x 237.56 - 2 x 9.6) / 4 on the site grid, with each bank's width plus halo 237.56 um per pair side
+
+The area sets the width, so the channels take the widest value that fits, 418.08 um, and the groups fill the north edge. Each region is then 47 to 48 % full before repair.
+
+Power grid
+~~~~~~~~~~
+
+Upright banks bring VDDARRAY! out as Metal4 bars 73.3 um long, running east-west. The TopMetal1 straps cross them through stacked vias, so one strap of each net must cross every bar wherever a bank stands. The strap pitch is therefore 50.4 um, one third of the chip's TopMetal2 pitch of 151.2 um. At 75.6 um the straps missed bank 1's bars in one trial (PSM-0069).
+
+Earlier arrangements
+~~~~~~~~~~~~~~~~~~~~
+
+Each arrangement below was judged by a three-iteration global-route probe (``make gr-probe``) at the reserves that detailed routing needs (0.45, 0.35, 0.1 and 0.1 on Metal2 to Metal5). The overflow maps are in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Arrangement
+     - Probe overflow
+     - Cause
+   * - R2
+     - two columns of four banks at the north corners, channels open towards the spine
+     - 10,038
+     - nets between a channel and the logic south of the column run round the column's end
+   * - R3
+     - R2 with bank regions
+     - 18,369
+     - the write path still crosses the columns
+   * - R4, R5
+     - upright pairs in a row, spread or packed in the middle
+     - 29,833 and 42,342
+     - east-west nets of the logic between or beside the pairs cross the banks
+   * - R6
+     - upright groups, channels of 201.6, 280 and 340 um, no regions
+     - 23,885, 19,781 and 16,465
+     - the placer fills the channels with unrelated logic, and bank logic lands behind its bank
+   * - R7
+     - upright groups, channels of 418.08 um, with and without regions
+     - 1,608 with regions, 17,608 without
+     - the remainder lies over the banks on buffered request-pass nets (``compare_sum`` and its decodes) whose loads sit in several channels
+

@@ -1,15 +1,13 @@
 # BANK REGIONS
 # The placer reads wire length as if a net could cross an SRAM, but a bank blocks Metal1 to
-# Metal4 and a channel opens only at its spine end. Left free, it put part of a bank's logic
-# on the far side of the bank below (design review, case R3-5; run R2: 349 of bank 3's flops
-# and 447 of bank 7's south of banks 2 and 6), and those nets ran around the bank's end.
-# Each bank whose pins face a channel gets a region made of that channel and a strip of the
-# spine at the channel's mouth, sized for its logic: its registers, and every cell whose whole
-# fan-out ends in the bank or whose whole fan-in starts there. Banks 4s+2 face the open area
-# south of the column and need no region.
-# The regions hold only during global placement. The placer keeps other cells out of them, and
-# the tree and the repair steps would add cells to no region, so they are removed before
-# legalization; the cells then stay where the placer put them, give or take legalization.
+# Metal4 and its channel opens only to the south. Left free, it filled the channels with
+# unrelated logic and put part of a bank's logic behind the bank (run R6).
+# Each facing pair gets a region made of its channel, sized by the floorplan for its logic: the
+# registers of both banks, and every cell whose whole fan-out ends in one of them or whose whole
+# fan-in starts there. Other cells stay out.
+# The regions hold only during global placement. The tree and the repair steps would add cells
+# to no region, so they are removed before legalization; the cells then stay where the placer
+# put them, give or take legalization.
 
 proc bank_of_inst {inst} {
   if {[regexp {^u_memory\.g_bank\\\[(\d+)\\\]\.} [$inst getName] -> bank]} {
@@ -57,7 +55,7 @@ proc cone_bank {inst direction} {
   return $found
 }
 
-proc make_bank_regions {utilization spine_max} {
+proc make_bank_regions {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set members {}
@@ -71,7 +69,7 @@ proc make_bank_regions {utilization spine_max} {
       set bank [cone_bank $inst out]
       if {$bank < 0} { set bank [cone_bank $inst in] }
     }
-    if {$bank < 0 || $bank % 4 == 2} continue
+    if {$bank < 0} continue
     dict lappend members $bank $inst
     set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[dict exists $area $bank]} {
@@ -85,50 +83,29 @@ proc make_bank_regions {utilization spine_max} {
     }
   }
   set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-  # The channel between a bank and its partner, and the strip of spine beside the pair.
-  foreach {banks partner} {{0 1} {} {3} 2 {4 5} {} {7} 6} {
-    set first [lindex $banks 0]
-    set members_area 0.0
-    foreach bank $banks { set members_area [expr {$members_area + [dict get $area $bank]}] }
-    if {[llength $banks] == 2} {
-      set low $sram([lindex $banks 0])
-      set high $sram([lindex $banks 1])
-    } else {
-      set low $sram($partner)
-      set high $sram($first)
-    }
-    set west [expr {$first < 4}]
-    set x0 [$low xMin]
-    set x1 [$low xMax]
-    set channel [list $x0 [expr {[$low yMax] + $halo}] $x1 [expr {[$high yMin] - $halo}]]
-    set channel_area [expr {double($x1 - $x0) * ([lindex $channel 3] - [lindex $channel 1]) / $dbu / $dbu}]
-    set strip_y0 [expr {[llength $banks] == 2 ? [$low yMin] : [$low yMax] + $halo}]
-    set strip_y1 [$high yMax]
-    set height [expr {double($strip_y1 - $strip_y0) / $dbu}]
-    set width [expr {max(20.0, ($members_area / $utilization - $channel_area) / $height)}]
-    set width [expr {min($width, $spine_max)}]
-    set w [expr {round($width * $dbu)}]
-    if {$west} {
-      set strip [list [expr {$x1 + $halo}] $strip_y0 [expr {$x1 + $halo + $w}] $strip_y1]
-    } else {
-      set strip [list [expr {$x0 - $halo - $w}] $strip_y0 [expr {$x0 - $halo}] $strip_y1]
-    }
-    set name "bank_[join $banks _]"
+  # Each facing pair's channel, between the two pin edges and from the banks' foot to the
+  # core top, holds the logic of both banks and nothing else.
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set left $sram([expr {2 * $pair}])
+    set right $sram([expr {2 * $pair + 1}])
+    set channel [list [expr {[$left xMax] + $halo}] [$left yMin] [expr {[$right xMin] - $halo}] [$left yMax]]
+    set channel_area [expr {double([lindex $channel 2] - [lindex $channel 0]) * ([lindex $channel 3] - [lindex $channel 1]) / $dbu / $dbu}]
+    set name "bank_[expr {2 * $pair}]_[expr {2 * $pair + 1}]"
     set region [odb::dbRegion_create $block $name]
     $region setRegionType $::bank_region_type
     odb::dbBox_create $region {*}$channel
-    odb::dbBox_create $region {*}$strip
     set group [odb::dbGroup_create $region $name]
+    set members_area 0.0
     set count 0
-    foreach bank $banks {
+    foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      set members_area [expr {$members_area + [dict get $area $bank]}]
       foreach inst [dict get $members $bank] {
         $group addInst $inst
         incr count
       }
     }
-    puts [format "region %s: %d cells, %.0f um2; channel %.0f um2, spine strip %.1f x %.1f um, %.0f %% full" \
-      $name $count $members_area $channel_area $width $height \
-      [expr {100.0 * $members_area / ($channel_area + $width * $height)}]]
+    puts [format "region %s: %d cells, %.0f um2; channel %.0f um2, %.0f %% full" \
+      $name $count $members_area $channel_area [expr {100.0 * $members_area / $channel_area}]]
   }
 }
 

@@ -199,8 +199,8 @@ set register_mean [mean_latency $registers]
 puts "clk_core register mean: $register_mean"
 
 # SRAM BRANCH
-# Built by hand from the clk_core port: a trunk to the middle of the two columns, an arm to
-# each column and a leaf buffer in each channel for the two banks that face it. Delay is then
+# Built by hand from the clk_core port: a trunk to the middle of the SRAM clock pins, an arm to
+# each side and a leaf buffer in each channel for the two banks that face it. Delay is then
 # added at the root until the SRAMs lead the register mean by the planned amount.
 proc add_buffer {name input location} {
   set block [ord::get_db_block]
@@ -247,9 +247,16 @@ dict for {pair pins} $pairs {
     [expr {([lindex $points 0 1] + [lindex $points 1 1]) / 2}]]
 }
 set xs [lmap point [dict values $leaves] {lindex $point 0}]
-set ys [lmap point [dict values $leaves] {lindex $point 1}]
 set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+# The two groups of banks meet in the middle of the north edge, so the arms run along the
+# channel mouths.
+set foot [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set foot [expr {min($foot, [[$inst getBBox] yMin])}]
+  }
+}
+set middle_y [expr {double($foot) / $dbu - 2 * $::env(MACRO_HALO)}]
 
 lassign [port_location clk_core] port_x port_y
 set root [add_buffer clk_sram_root [$block findNet [get_full_name $core_root]] [list $port_x $port_y]]
@@ -263,8 +270,9 @@ dict for {side column} $columns {
   set x [lindex [dict get $leaves [lindex $column 0]] 0]
   set arm [run_to $trunk [list $middle_x $middle_y] [list $x $middle_y] clk_sram_${side}]
   foreach pair $column {
-    set y [lindex [dict get $leaves $pair] 1]
-    set net [run_to $arm [list $x $middle_y] [list $x $y] clk_sram_leaf_$pair]
+    lassign [dict get $leaves $pair] pair_x pair_y
+    set net [run_to $arm [list $x $middle_y] [list $pair_x $middle_y] clk_sram_spur_$pair]
+    set net [run_to $net [list $pair_x $middle_y] [list $pair_x $pair_y] clk_sram_leaf_$pair]
     foreach pin [dict get $pairs $pair] {
       [sta::sta_to_db_pin $pin] connect $net
     }

@@ -22,19 +22,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
-# The banks bring VDD!, VDDARRAY! and VSS! up on Metal4. Metal5 stripes cross them and reach
-# the TopMetal1 straps above.
+# The upright banks bring VDD!, VDDARRAY! and VSS! out as east-west Metal4 bars, so the
+# TopMetal1 straps of the core grid meet them directly through stacked vias.
 define_pdn_grid -name sram -macro -cells $::env(SRAM) -voltage_domains CORE -grid_over_boundary
-if {$::env(SRAM_LAYOUT) eq "row"} {
-  # Upright banks turn those pins east-west, along Metal5, so the TopMetal1 straps of the core
-  # grid meet them directly through stacked vias.
-  add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
-} else {
-  add_pdn_stripe -grid sram -layer Metal5 -width $::env(SRAM_STRIPE_WIDTH) -pitch $::env(SRAM_STRIPE_PITCH) \
-    -offset 5.0
-  add_pdn_connect -grid sram -layers {Metal4 Metal5}
-  add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
-}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
 

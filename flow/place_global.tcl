@@ -14,18 +14,35 @@ buffer_ports -inputs -outputs
 source flow/bank_regions.tcl
 set ::bank_region_type INCLUSIVE
 if {$::env(BANK_REGIONS)} {
-  make_bank_regions $::env(BANK_REGION_UTILIZATION) $::env(BANK_REGION_SPINE_MAX)
+  make_bank_regions
 }
 
 # GLOBAL PLACEMENT
-# Timing-driven placement stops with RSZ-2008 once regions exist (seen on run R2's database),
-# so with regions the placer is driven by wire length and routability alone, and timing is
-# repaired at the next stage.
+# Timing-driven placement stopped with RSZ-2008 in its virtual rebuffering once regions existed
+# (run R3). With regions it keeps none of its virtual repairs.
 set options [list -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1]
-if {$::env(GPL_TIMING_DRIVEN) && !$::env(BANK_REGIONS)} {
+if {$::env(GPL_TIMING_DRIVEN)} {
   lappend options -timing_driven
+  if {$::env(BANK_REGIONS)} {
+    lappend options -keep_resize_below_overflow 0
+  }
+}
+# With regions, the virtual rebuffering stopped with RSZ-2008 on the core reset, whose loads
+# lie in every region (run R3). Nets of such fan-out are left to repair_design.
+set wide_nets {}
+if {$::env(GPL_TIMING_DRIVEN) && $::env(BANK_REGIONS)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 200} {
+      lappend wide_nets [$net getName]
+    }
+  }
+  puts "not rebuffered during placement: [llength $wide_nets] nets of over 200 pins"
+  set_dont_touch [get_nets $wide_nets]
 }
 global_placement {*}$options
+if {[llength $wide_nets]} {
+  unset_dont_touch [get_nets $wide_nets]
+}
 global_connect
 
 # LEGALIZATION WITHOUT REGIONS

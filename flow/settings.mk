@@ -32,19 +32,15 @@ CORE_UTILIZATION := 0.53
 CORE_ASPECT      := 1.6
 # x and y: 42 sites and 6 rows, so the core origin lies on the site, row and track grids.
 CORE_MARGIN      := 20.16 22.68
-# Each bank channel is open at the spine end only, so the nets between its two banks and the
-# spine (350 to 400 a channel) pass its mouth on Metal3 and Metal5. At 19 rows the mouth holds
-# about 290 tracks and global routing overflowed there. 35 rows hold about 530.
-CHANNEL_HEIGHT   := 132.3
-MACRO_GAP        := 11.34
+# Upright facing pairs against the north edge, A's in the west corner and B's in the east,
+# each channel open to the south (implementation plan, section Floorplan). The channels take
+# the widest value that fits the core, since the bank logic of a pair needs about 388 um.
+CHANNEL_WIDTH    := 418.08
+# Back-to-back pairs stand this far apart. The gap must be under twice MACRO_HALO, so that no
+# sliver of row remains between them (11.34 left rows of 1.26 um, PDN-0179).
+SRAM_PAIR_GAP    := 9.6
 MACRO_HALO       := 5.04
 CHANNEL_MOUTH    := 40
-# columns: two columns of four banks against the north corners (runs R1 to R3).
-# row: the banks upright in one row against the north edge, channels open to the south (trial).
-SRAM_LAYOUT      := columns
-# Row layout only: spread, or the gap in um between back-to-back pairs, centred. A gap must be
-# under twice MACRO_HALO, so that no sliver of row remains (11.34 left rows of 1.26 um, PDN-0179).
-SRAM_PAIR_GAP    := spread
 TRACK_X_PITCH    := 0.48
 TRACK_Y_PITCH    := 0.42
 
@@ -61,9 +57,9 @@ SCAN_CHAINS := 8
 
 # POWER GRID
 STRAP_WIDTH        := 2.2
-STRAP_PITCH        := 75.6
-SRAM_STRIPE_WIDTH  := 2.2
-SRAM_STRIPE_PITCH  := 20.16
+# Upright banks bring VDDARRAY! out as Metal4 bars 73.3 um long, which the straps must cross
+# at every bank position. A third of the chip's TopMetal2 pitch.
+STRAP_PITCH        := 50.4
 # Pitch of the chip's TopMetal2 straps that feed the block, as the integration notes state.
 CHIP_TOPMETAL2_PITCH := 151.2
 
@@ -72,17 +68,15 @@ SIGNAL_LAYERS        := Metal2-Metal5
 # Clock nets stay on the two thick upper layers, which global routing left 88 % free (run C1).
 CLOCK_LAYERS         := Metal4-Metal5
 PLACE_DENSITY        := 0.65
-GPL_TIMING_DRIVEN    := 1
+# With bank regions, timing-driven placement stops with RSZ-2008 on the core reset unless the
+# widest nets are held out of its rebuffering (run R7). Run R7 placed by wire length.
+GPL_TIMING_DRIVEN    := 0
 SETUP_SLACK_MARGIN   := 0.0
 TNS_END_PERCENT      := 100
 
-# Bank regions for global placement (design review, case R3-5): the share of each region that
-# the bank's cells fill, and the widest spine strip in um. Two banks of a pair need about
-# 152,000 um2 and a channel holds about 96,000. At 0.6 the channels were too full for the
-# buffers that repair adds next.
-BANK_REGIONS            := 0
-BANK_REGION_UTILIZATION := 0.5
-BANK_REGION_SPINE_MAX   := 520
+# Each channel is a region of its pair's bank logic during global placement (implementation
+# plan, section Floorplan). Timing-driven placement keeps none of its virtual repairs then.
+BANK_REGIONS            := 1
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on clock nets, for leaf and clock gate clusters alike.

@@ -16,8 +16,9 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 CHIP_LAYERS = {"TopMetal2", "TopVia2"}
 EPSILON = 0.001  # um, for edges that meet
 BANKS = 8
-# MX (pins up) for banks 4s, R0 (pins down) for the others; banks 4s+2 face the logic south of them.
-BANK_ORIENTATION = {0: "FS", 1: "N", 2: "N", 3: "N"}
+# Upright facing pairs: banks 2p turned R90 (pins east), banks 2p+1 R270 (pins west).
+BANK_ORIENTATION = {0: "W", 1: "E"}
+ROW_TOLERANCE = 3.78  # um, one row, for the banks' top edge against the core top
 
 
 def bus(name, width):
@@ -136,12 +137,31 @@ def check_utilization(design, macros, row_height, problems):
         problems.append(f"core {width:.2f} x {height:.2f} um is not {ASPECT}:1 with the long edge south")
 
 
-def check_macros(design, macros, row_height, halo, legal, problems):
+def check_groups(banks, core, channel, halo, problems):
+    """Subaperture A's pairs from the west core edge, B's against the east edge, each pair facing
+    across its channel and the two pairs of a group back to back."""
+    if abs(banks[0][0] - core[0]) > 0.48:
+        problems.append(f"bank 0 is not against the west core edge ({banks[0][0] - core[0]:.2f} um off)")
+    if abs(core[2] - banks[BANKS - 1][2]) > 0.48:
+        problems.append(f"bank {BANKS - 1} is not against the east core edge ({core[2] - banks[BANKS - 1][2]:.2f} um off)")
+    for pair in range(BANKS // 2):
+        left, right = banks[2 * pair], banks[2 * pair + 1]
+        if abs(right[0] - left[2] - channel) > 0.48:
+            problems.append(f"channel of banks {2 * pair} and {2 * pair + 1} is {right[0] - left[2]:.2f} um wide, "
+                            f"the setting is {channel}")
+    for first in range(1, BANKS - 1, 2):
+        gap = banks[first + 1][0] - banks[first][2]
+        if gap < 0 or (first % 4 == 1 and gap >= 2 * halo):
+            problems.append(f"banks {first} and {first + 1} are not back to back ({gap:.2f} um apart)")
+
+
+def check_macros(design, macros, row_height, halo, channel, legal, problems):
     core = core_box(design, row_height)
     blocks = {name: part for name, part in design["components"].items() if macros.get(part["master"], ("",))[0] == "BLOCK"}
     if len(blocks) != BANKS:
         problems.append(f"{len(blocks)} SRAMs, expected {BANKS}")
     boxes = {}
+    banks = {}
     for name, part in blocks.items():
         match = re.search(r"bank\D*(\d+)", name)
         if not match:
@@ -152,16 +172,19 @@ def check_macros(design, macros, row_height, halo, legal, problems):
         if part["status"] not in ("FIXED", "FIRM", "COVER"):
             problems.append(f"bank {bank} is {part['status']}, not fixed")
             continue
-        if part["orient"] != BANK_ORIENTATION[bank % 4]:
-            problems.append(f"bank {bank} has orientation {part['orient']}, expected {BANK_ORIENTATION[bank % 4]}")
+        if part["orient"] != BANK_ORIENTATION[bank % 2]:
+            problems.append(f"bank {bank} has orientation {part['orient']}, expected {BANK_ORIENTATION[bank % 2]}")
+        if part["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
         box = (part["x"], part["y"], part["x"] + width, part["y"] + height)
         boxes[name] = box
-        west = bank < BANKS // 2
-        edge = abs(box[0] - core[0]) if west else abs(core[2] - box[2])
-        if edge > 0.48:
-            problems.append(f"bank {bank} is not against the {'west' if west else 'east'} core edge ({edge:.2f} um off)")
+        banks[bank] = box
+        if core[3] - box[3] > ROW_TOLERANCE:
+            problems.append(f"bank {bank} is not against the north core edge ({core[3] - box[3]:.2f} um off)")
         if box[0] < core[0] or box[2] > core[2] or box[1] < core[1] or box[3] > core[3]:
             problems.append(f"bank {bank} lies outside the core")
+    if sorted(banks) == list(range(BANKS)):
+        check_groups(banks, core, channel, halo, problems)
     names = sorted(boxes)
     for index, name in enumerate(names):
         for other in names[index + 1:]:
@@ -243,7 +266,8 @@ def main():
     check_settings(settings, problems)
     check_utilization(read_def(args.floorplan), macros, row_height, problems)
     placed = read_def(args.placed)
-    check_macros(placed, macros, row_height, float(settings.get("MACRO_HALO", "0")), args.legal, problems)
+    check_macros(placed, macros, row_height, float(settings.get("MACRO_HALO", "0")),
+                 float(settings.get("CHANNEL_WIDTH", "nan")), args.legal, problems)
     check_pins(placed, problems)
     check_layers(placed, problems)
 

@@ -14,8 +14,10 @@ SITE, ROW = 0.48, 3.78
 SRAM_WIDTH, SRAM_HEIGHT = 784.48, 118.78
 CELL_WIDTH = 48.0
 HALO = 5.04
-CORE = (20.16, 22.68, 20.16 + 4360 * SITE, 22.68 + 346 * ROW)
+CORE = (20.16, 22.68, 20.16 + 5506 * SITE, 22.68 + 437 * ROW)
 DIE = (0.0, 0.0, CORE[2] + 20.16, CORE[3] + 22.68)
+CHANNEL = 418.08
+BACK_GAP = 9.6
 
 LEF = f"""VERSION 5.8 ;
 SITE CoreSite
@@ -42,19 +44,30 @@ def um(value):
 def banks():
     """Bank index to (x, y, orientation) as the floorplan script places them."""
     places = {}
-    top = CORE[3] - SRAM_HEIGHT - 2.18
-    for column, x in ((0, CORE[0]), (4, CORE[2] - SRAM_WIDTH - 0.32)):
-        for bank, y in ((1, top), (0, top - 71.82 - SRAM_HEIGHT), (3, top - 71.82 - 2 * SRAM_HEIGHT - 11.92),
-                        (2, top - 2 * 71.82 - 3 * SRAM_HEIGHT - 11.92)):
-            places[column + bank] = (x, round(y, 2), "FS" if bank == 0 else "N")
+    y = CORE[1] + math.floor((CORE[3] - SRAM_WIDTH - CORE[1]) / ROW) * ROW
+    pair_width = 2 * SRAM_HEIGHT + CHANNEL
+    group_width = 2 * pair_width + BACK_GAP
+    east = CORE[0] + math.floor((CORE[2] - group_width - CORE[0]) / SITE) * SITE
+    for group, start in ((0, CORE[0]), (1, east)):
+        for pair in range(2):
+            x = start + pair * (pair_width + BACK_GAP)
+            places[4 * group + 2 * pair] = (round(x, 2), round(y, 2), "W")
+            places[4 * group + 2 * pair + 1] = (round(x + SRAM_HEIGHT + CHANNEL, 2), round(y, 2), "E")
     return places
+
+
+def bank_box(x, y, orient):
+    if orient in ("W", "E"):
+        return (x, y, x + SRAM_HEIGHT, y + SRAM_WIDTH)
+    return (x, y, x + SRAM_WIDTH, y + SRAM_HEIGHT)
 
 
 def rows():
     """Rows cut around every bank and its halo, as cut_rows leaves them."""
     found = []
-    keepouts = [(x - HALO, y - HALO, x + SRAM_WIDTH + HALO, y + SRAM_HEIGHT + HALO) for x, y, _ in banks().values()]
-    for index in range(346):
+    keepouts = [(left - HALO, bottom - HALO, right + HALO, top + HALO)
+                for left, bottom, right, top in (bank_box(*place) for place in banks().values())]
+    for index in range(437):
         y = CORE[1] + index * ROW
         spans = [(CORE[0], CORE[2])]
         for box in keepouts:
@@ -69,7 +82,7 @@ def rows():
     return found
 
 
-def write_def(path, cells=3887, pins=None, bank_places=None, special="", extra_cells=()):
+def write_def(path, cells=8650, pins=None, bank_places=None, special="", extra_cells=()):
     bank_places = bank_places or banks()
     lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN mbf_tile ;", "UNITS DISTANCE MICRONS 1000 ;",
              f"DIEAREA ( {um(DIE[0])} {um(DIE[1])} ) ( {um(DIE[2])} {um(DIE[3])} ) ;"]
@@ -149,25 +162,42 @@ def test_pin_on_wrong_layer_fails(tmp_path):
     assert "pin pclk is on Metal4, expected Metal3" in result.stdout
 
 
-def test_unmirrored_bank_fails(tmp_path):
+def test_bank_facing_away_fails(tmp_path):
     places = banks()
-    places[4] = places[4][:2] + ("N",)
+    places[4] = places[4][:2] + ("E",)
     result = run(tmp_path, placed=write_def(tmp_path / "orient.def", bank_places=places))
     assert result.returncode == 1
-    assert "bank 4 has orientation N, expected FS" in result.stdout
+    assert "bank 4 has orientation E, expected W" in result.stdout
 
 
-def test_lowest_bank_facing_channel_fails(tmp_path):
+def test_bank_off_north_edge_fails(tmp_path):
     places = banks()
-    places[6] = places[6][:2] + ("FS",)
-    result = run(tmp_path, placed=write_def(tmp_path / "orient6.def", bank_places=places))
+    places[6] = (places[6][0], places[6][1] - 100.0, places[6][2])
+    result = run(tmp_path, placed=write_def(tmp_path / "low6.def", bank_places=places))
     assert result.returncode == 1
-    assert "bank 6 has orientation FS, expected N" in result.stdout
+    assert "bank 6 is not against the north core edge" in result.stdout
+
+
+def test_narrow_channel_fails(tmp_path):
+    places = banks()
+    places[3] = (places[3][0] - 100.0,) + places[3][1:]
+    result = run(tmp_path, placed=write_def(tmp_path / "narrow.def", bank_places=places))
+    assert result.returncode == 1
+    assert "channel of banks 2 and 3 is 318.08 um wide" in result.stdout
+
+
+def test_pairs_apart_fail(tmp_path):
+    places = banks()
+    for bank in (2, 3):
+        places[bank] = (places[bank][0] + 40.0,) + places[bank][1:]
+    result = run(tmp_path, placed=write_def(tmp_path / "apart.def", bank_places=places))
+    assert result.returncode == 1
+    assert "banks 1 and 2 are not back to back" in result.stdout
 
 
 def test_overlapping_banks_fail(tmp_path):
     places = banks()
-    places[3] = (places[3][0], places[0][1] - 50.0, places[3][2])
+    places[3] = (places[4][0] - 50.0,) + places[3][1:]
     result = run(tmp_path, placed=write_def(tmp_path / "overlap.def", bank_places=places))
     assert result.returncode == 1
     assert "overlaps" in result.stdout
@@ -181,14 +211,14 @@ def test_supply_on_top_metal_2_fails(tmp_path):
 
 
 def test_low_utilization_fails(tmp_path):
-    result = run(tmp_path, floorplan=write_def(tmp_path / "sparse.def", cells=3000))
+    result = run(tmp_path, floorplan=write_def(tmp_path / "sparse.def", cells=7000))
     assert result.returncode == 1
     assert "floorplan utilization" in result.stdout
 
 
 def test_cell_in_keep_out_fails_once_legal(tmp_path):
     x, y, _ = banks()[0]
-    placed = write_def(tmp_path / "keepout.def", extra_cells=[("intruder", x + SRAM_WIDTH + 1.0, y + 10.0)])
+    placed = write_def(tmp_path / "keepout.def", extra_cells=[("intruder", x + SRAM_HEIGHT + 1.0, y + 10.0)])
     assert run(tmp_path, placed=placed).returncode == 0
     result = run(tmp_path, placed=placed, legal=True)
     assert result.returncode == 1
