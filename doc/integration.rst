@@ -69,7 +69,7 @@ Routing layers and keep-outs
 
 * The block routes its signals on Metal1 to Metal5 and builds its supply grid on Metal1, Metal5 and TopMetal1. The chip must leave Metal1 to Metal5 and TopMetal1 free over the block.
 * TopMetal2 belongs to the chip. Apart from the feed straps above, the chip may route over the block on TopMetal2.
-* The abstract places obstructions on Metal1 to Metal5 and TopMetal1 over the block apart from the pins. Note that in run R1's abstract the obstruction ends at (2682.865, 1691.04) um, 0.335 um short of the east edge and 6.18 um short of the north edge. The chip must treat the whole outline as blocked on those layers all the same.
+* The abstract places obstructions on Metal1 to Metal5 and TopMetal1 over the whole outline. Each pin is cut out of the obstruction on its own layer, grown by the layer's minimum spacing (0.21 um on Metal2 and Metal3, 1.64 um on TopMetal1).
 * Signal pins are reached from outside the outline on their own layer (Metal2 on the south edge, Metal3 on the west edge).
 
 Clocks
