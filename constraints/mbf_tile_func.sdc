@@ -50,11 +50,16 @@ set_output_delay {*}$apb_edge -max 16.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # RESETS AND TEST INPUTS
-# Resets release through a synchronizer in each domain, and test_mode, scan_en and scan_in are
-# static in function, so each keeps a bound of the fastest period and no hold check.
-set static_inputs [get_ports {rst_core_n rst_smp_n presetn test_mode scan_en scan_in[*]}]
+# Resets release through a synchronizer in each domain, and test_mode and scan_in are static in
+# function, so each keeps a bound of the fastest period and no hold check.
+set static_inputs [get_ports {rst_core_n rst_smp_n presetn test_mode scan_in[*]}]
 set_max_delay 7.142 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
+# scan_en changes only between a shift and a capture cycle of the 25 MHz scan clocks, so it gets
+# one shift period. It reaches every flop and clock gate of the die, whose tree does not fit the
+# core period (run R7: 10.9 ns).
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 # scan_out is tied low until the chains are stitched, and in function it is static like scan_in.
 set_max_delay 7.142 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

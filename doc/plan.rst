@@ -348,9 +348,9 @@ Per pair of banks, the width follows from the area of the bank logic and from th
      - 830 / 3.0
    * - widest channel that fits
      - 418.08 um
-     - (2642.88 - 4 x 237.56 - 2 x 9.6) / 4 on the site grid, with each bank's width plus halo 237.56 um per pair side
+     - (2642.88 - 4 x 2 x 118.78 - 2 x 9.6) / 4 = 418.36 um between the pin edges, on the site grid
 
-The area sets the width, so the channels take the widest value that fits, 418.08 um, and the groups fill the north edge. Each region is then 47 to 48 % full before repair.
+The area sets the width, so the channels take the widest value that fits, 418.08 um between the pin edges, and the groups fill the north edge. The groups stand 1.04 um apart in the middle. The 5.04 um halo of each pin edge lies inside the channel, so each region is 407.0 um wide (320,068 um2), and it is 47 to 48 % full before repair.
 
 Power grid
 ~~~~~~~~~~
