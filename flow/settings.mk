@@ -112,14 +112,13 @@ ROUTE_CONGESTION_ITERATIONS := 30
 ANTENNA_RATIO_MARGIN        := 30
 
 # DETAILED ROUTE
-# Run R1 at eight threads and no iteration limit left 108,736 violations after iteration 0
-# (57 min) and 68,726 after iteration 1 (48 min), most of them Metal2 and Metal3 shorts. This
-# pass stops after iteration 1 at 14 threads, with nothing else running, and takes no antenna
-# round after routing, so that it reaches a GDS; the layout is not clean.
+# The router runs to its own end (64 iterations at most), at a pinned thread count so that a run
+# repeats. Run R1 had stopped it after iteration 1 with 68,726 violations on a floorplan that
+# did not route.
 ROUTE_THREADS        := 14
-DETAIL_ROUTE_END_ITER := 1
+DETAIL_ROUTE_END_ITER := 64
 # Rounds of diode repair and rerouting after the first detailed route.
-ANTENNA_ROUNDS       := 0
+ANTENNA_ROUNDS       := 3
 
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.

@@ -1,0 +1,91 @@
+R6 and R7: upright SRAM groups
+==============================
+
+Runs R2 to R5 showed that the bank columns cannot route: every net between a channel and the
+logic south of a column runs round the column's end. R6 and R7 try the arrangement that keeps
+every pin edge open onto the logic it serves. The banks stand upright against the north edge in
+facing pairs whose channels open to the south, the two pairs of each subaperture back to back,
+A in the west corner and B in the east (implementation plan, section Floorplan). All runs use
+RTL 15eb732 and R1's netlist, in build folders of their own at four threads, and are judged by
+``make gr-probe`` (three extra iterations at the reserves 0.45, 0.35, 0.1 and 0.1).
+
+R6: channel width alone
+-----------------------
+
+Three channel widths with a spine between the groups, timing-driven placement and no regions
+(``build/g1`` to ``g3``, flow as in commit 5b2bb6c before the layout options were removed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Setup after placement
+     - Probe overflow
+     - Over the banks
+   * - 201.6 um
+     - +0.056 ns
+     - 23,885
+     - 21,717
+   * - 280 um
+     - +0.011 ns
+     - 19,781
+     - 18,877
+   * - 340 um
+     - +0.014 ns
+     - 16,465
+     - 15,711
+
+All three are worse than the columns (R2: 10,038). Nearly all of the overflow is horizontal, over
+the inner banks of each group (map of the 340 um run: ``r6-overflow.png``). A count of flops by
+zone on the 340 um placement shows why: the placer filled each channel with about 6,000 unrelated
+cells and 160 to 400 request-pass flops, and put 509 of bank 3's flops in the spine behind bank 3
+and most of bank 4's in the channel of banks 6 and 7. The placer reads a net through an SRAM as
+short, and nothing kept unrelated logic out of the channels.
+
+R7: regions, no spine
+---------------------
+
+The channels take the widest value that fits the core (418.08 um), so no spine is left between
+the groups, and each channel becomes a placement region for its pair's bank logic (the cells that
+``flow/bank_regions.tcl`` traces to one bank, 6,848 to 6,939 cells and 151,227 to 152,371 um2 a
+pair, 47 to 48 % of the region). Three variants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Placement
+     - Setup after placement
+     - Probe overflow
+   * - R7a
+     - regions, by wire length
+     - -0.750 ns (TNS -438.7 ns)
+     - 1,608 (1,487 over the banks)
+   * - R7b
+     - regions, timing-driven
+     - stopped in repair
+     - not reached
+   * - R7c
+     - no regions, timing-driven
+     - +0.003 ns
+     - 17,608
+
+* R7b first stopped again with ``[CRITICAL RSZ-2008] buffering pin _134480_/Y: wire step options
+  empty``, the driver of the core reset, whose loads lie in every region. With the 26 nets of over
+  200 pins held out of the placer's rebuffering (and ``-keep_resize_below_overflow 0``) it placed.
+  Setup repair then began at -12.9 ns on 18,048 endpoints (R7a: -14.8 ns on 12,041) and had not
+  finished its first pass after 15 minutes, so the run was stopped and R7a's wire-length placement
+  is kept.
+* In R7a every bank flop lies in its own channel and no other flop does, apart from five
+  request-pass flops that legalization moved (R6 at 340 um: 6 to 509 bank flops outside).
+* The overflow left in R7a (``r7-overflow.png``) lies over the banks between neighbouring
+  channels. Its nets are repair buffers of the request pass, ``compare_sum`` and the decodes
+  of it, whose loads lie in several channels at once (for example ``net7389``: 7 loads from
+  x = 525 to 2,181 um).
+
+Scan stitching stalled on R7a's placement: the tree that repair_design built for ``scan_en``
+reached the far clock gates in 10.9 ns, through 14 levels of ``sg13g2_buf_1`` with slews up to
+1.99 ns, against the function constraints' bound of 7.142 ns, and timing repair made no progress
+on 2,268 endpoints in 12 minutes. ``scan_en`` changes only between shift and capture cycles, so
+the flow's function constraints now give it one shift period (40 ns). Sign-off holds it constant
+in both modes. R7a was restarted from detailed placement with that change.
