@@ -50,9 +50,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 slack_line "after electrical repair"
 
+# Buffer removal is left out, as after the tree.
 remove_rebuffer_chains
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

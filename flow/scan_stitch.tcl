@@ -196,15 +196,11 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 
 # REPAIR AND LEGALIZATION
 # Every SE pin joins one net, and an SI pin takes about 950 Q nets past Liberty's fanout limit
-# of 8. The tree that repair_design builds on scan_en misses the 7.142 ns bound of that input by
-# about 1 ns, so setup is repaired again.
+# of 8. Setup is repaired after the clock tree, with real clock arrivals. A setup repair here
+# made no progress in 20 minutes on run R7's placement.
 global_connect
 estimate_parasitics -placement
 repair_design
-detailed_placement
-
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 check_placement -verbose
 global_connect
