@@ -25,7 +25,7 @@ export LANE_REGISTERS ACCUMULATOR_REGISTERS
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTANCE SRAM_BRANCH_DISTANCE CTS_SKEW_TARGET SRAM_CLOCK_LEAD SMP_CLOCK_LAG HOLD_SLACK_MARGIN
 export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS DETAIL_ROUTE_END_ITER FILL_CELLS CLOCK_LAYERS RCX_RULES
 
-.PHONY: function xcheck reset-use all synth floorplan place cts route_global route final gds test ci ci-flow clean FORCE
+.PHONY: function xcheck reset-use all synth floorplan place cts route_global route eco final gds test ci ci-flow clean FORCE
 
 all: gds
 
@@ -35,6 +35,7 @@ place: $(REPORTS)/place_summary.txt $(REPORTS)/place.png $(REPORTS)/place_check.
 cts: $(REPORTS)/cts_summary.txt
 route_global: $(REPORTS)/congestion.txt
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_1_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds $(REPORTS)/final.png
 
@@ -80,7 +81,10 @@ $(STAMPS)/route_global: $(BUILD)/3_1_shift_hold.odb FORCE
 $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
 	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_THREADS DETAIL_ROUTE_END_ITER)
 
-$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/repair.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN FILL_CELLS DETAIL_ROUTE_END_ITER)
+
+$(STAMPS)/final: $(BUILD)/5_1_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(TIMING) $(RCX_RULES),)
 
 $(STAMPS)/gds: $(BUILD)/final.odb FORCE
@@ -133,6 +137,10 @@ $(BUILD)/4_1_route_global.odb: $(STAMPS)/route_global
 
 $(BUILD)/5_route.odb: $(STAMPS)/route_detail
 	$(call openroad_stage,flow/route_detail.tcl,route_detail,$(ROUTE_THREADS))
+
+# The ECO repairs what is left on extracted parasitics and reroutes the nets it touches.
+$(BUILD)/5_1_eco.odb: $(STAMPS)/eco
+	$(call openroad_stage,flow/eco.tcl,eco,$(ROUTE_THREADS))
 
 # final.def, final.v, final.lef and the SPEF of each corner come with the database.
 $(BUILD)/final.odb: $(STAMPS)/final

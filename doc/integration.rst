@@ -54,7 +54,7 @@ The order of the pins is as follows:
 Supply
 ~~~~~~
 
-The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. Both supply pins are TopMetal1 straps that run north to south, 2.2 um wide, with one ``VDD`` and one ``VSS`` strap in every 75.6 um (35 straps of each net). The TopMetal1 sides of the block's power ring (5 um wide, next to the west and east edges) belong to the same pins. In run R1's abstract the first ``VSS`` strap lies at x = 32.66 um, the first ``VDD`` strap at x = 70.46 um, and the straps run from y = 6.18 to 1691.04 um.
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. Both supply pins are TopMetal1 straps that run north to south, 2.2 um wide, with one ``VDD`` and one ``VSS`` strap in every 50.4 um, a third of the chip's TopMetal2 pitch. The TopMetal1 sides of the block's power ring (5 um wide, next to the west and east edges) belong to the same pins. Run R1 had straps every 75.6 um; the strap positions of the release are those of its abstract.
 
 The chip feeds the block from its own TopMetal2 grid:
 

@@ -3,7 +3,7 @@ set reports $build/reports
 
 source flow/libs.tcl
 source flow/net_names.tcl
-read_db $build/5_route.odb
+read_db $build/5_1_eco.odb
 rename_nets_named_like_instances
 source $::env(RC_TCL)
 set ::clock_tree_built 1

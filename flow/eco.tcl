@@ -1,0 +1,109 @@
+set build $::env(BUILD)
+set reports $build/reports
+
+source flow/libs.tcl
+source flow/repair.tcl
+read_db $build/5_route.odb
+source $::env(RC_TCL)
+source flow/clock_wires.tcl
+set ::clock_tree_built 1
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The same extraction as the final stage, so that repair starts from the figures sign-off sees.
+proc extract_corners {} {
+  foreach {corner factor} {slow 1.11 fast 0.89} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $::build/eco_$corner.spef
+    read_spef -corner $corner $::build/eco_$corner.spef
+  }
+}
+
+proc slack_line {label} {
+  puts [format "%s: setup WNS slow %.3f ns, TNS %.3f ns; hold WNS fast %.3f ns, slow %.3f ns" $label \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
+}
+
+# Each signal net's connections and the place and master of every cell on it, so that the
+# nets that repair touches can be found and rerouted.
+proc net_states {} {
+  set states {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set state {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend state "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set states [$net getName] [lsort $state]
+  }
+  return $states
+}
+
+file mkdir $reports
+read_constraints $::env(FUNC_SDC)
+extract_corners
+slack_line "routed, func"
+utl::redirectFileBegin $reports/eco_before.txt
+slack_line "routed, func"
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+
+# REPAIR
+# Slew and capacitance, setup at the slow corner and hold at the fast one in function mode,
+# then hold in scan shift. Cells move only as far as legalization needs.
+set before [net_states]
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+read_constraints $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Nets whose cells were added, resized or moved lose their wires and are routed again.
+set after [net_states]
+set rerouted 0
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets lose their wires"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+detailed_route -output_drc $reports/route_drc_eco.rpt -or_seed 1 -verbose 1 \
+  -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/route_antennas_eco.txt
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
+}
+
+read_constraints $::env(FUNC_SDC)
+extract_corners
+slack_line "after ECO, func"
+utl::redirectFileBegin $reports/eco_after.txt
+slack_line "after ECO, func"
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+report_design_area
+
+write_db $build/5_1_eco.odb
