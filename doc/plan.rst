@@ -275,6 +275,50 @@ Placed timing with ideal clocks (run P2) leaves the SRAM read side 0.52 ns and t
 
 The first tree (run C1, estimated parasitics, not yet on extracted ones) achieved a lead of 0.852 to 0.895 ns at the slow corner and 0.372 to 0.412 ns at the fast corner, with SRAM latencies of 1.55 to 1.60 ns and 0.87 to 0.91 ns. The register mean came out at 2.45 ns (slow) and 1.28 ns (fast) rather than the planned 2.0 ns, so the SRAM latencies sit about 0.45 ns above their plan while the leads are on plan. The tree of run R1 routes clock nets on Metal4 and Metal5 and spaces the SRAM branch's buffers 1200 um apart. On its estimated parasitics the register mean is 1.93 ns (slow) and 0.88 ns (fast), the SRAM latencies 1.124 to 1.134 ns and 0.540 to 0.550 ns, and the leads 0.795 to 0.805 ns and 0.325 to 0.335 ns, within 0.15 ns of plan at both corners. The table is final only when these figures come from extracted parasitics of a clean route.
 
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters at the south edge between the sample and the beam pins. A ``sg13g2_buf_16`` at the pin drives two branches: the register tree, which the tree builder grows from a root in the middle of the registers with buffers every 400 um, and the SRAM branch, which is built by hand and leaves at that first buffer. The register tree reaches every register through at most one clock gate. The budget below keeps the latest register sink under the 2.7 ns limit with about 0.4 ns left for the detailed route, and it sets the SRAM branch to the planned lead. The figures are from run R7 after the tree (estimated parasitics, clock wires on Metal4 and Metal5), on the path to a gated request-pass register near the latest sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Slow (ns)
+     - Fast (ns)
+   * - pin and port buffer
+     - 0.18
+     - 0.08
+   * - root repeater on the wire to the tree root
+     - 0.17
+     - 0.09
+   * - tree root and three levels to the clock gates
+     - 0.60
+     - 0.29
+   * - clock gate
+     - 0.26
+     - 0.12
+   * - gated branch, five levels
+     - 0.84
+     - 0.38
+   * - skew trim buffer
+     - 0.17
+     - 0.07
+   * - register sink, budget
+     - 2.22 (2.30 at most)
+     - 1.02
+   * - SRAM branch: port buffer, branch root, one delay stage
+     - 0.42
+     - 0.16
+   * - SRAM branch: south run, trunk to the mouths, arm, leaf in the channel
+     - 0.70
+     - 0.35
+   * - SRAM clock pin
+     - 1.13 (plan 1.1)
+     - 0.52 (plan 0.53)
+
+Run R7's tree put the latest register sink at 2.259 ns and the register mean at 2.053 ns (slow), with the SRAM pins leading the mean by 0.806 ns (slow) and 0.354 ns (fast), inside 0.15 ns of plan. ``clk_smp`` lands 0.116 ns (slow) and 0.061 ns (fast) after the transfer registers. These figures are checked again on extracted parasitics of the routed database by the clock target script.
+
 RTL freeze
 ----------
 
