@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through it. A second set of cases was found later by reading the plan and the requirements. Every fault below was shown with a failing case, and the plan and the specification were changed for each but R3-5, which is only partly fixed. The last column names the testbench run (``+test=`` name) or the flow run that covers it.
+The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through it. A second set of cases was found later by reading the plan and the requirements. A third set (L-1 to L-6) came from reading the results of runs R1 to R5, and the new floorplan (implementation plan, section Floorplan) was reviewed in the same way as the first plan, against the requirements and that section alone (F-1 to F-4). Every fault below was shown with a failing case, and each is fixed unless its row says otherwise. The last column names the testbench run (``+test=`` name) or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -105,5 +105,55 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - R3-5
      - The placer spread the logic of one bank over both sides of its SRAM. The SRAM blocks Metal1 to Metal4 and the bank channels are open at the spine end only, so a net from the channel of banks 2 and 3 to a cell 166 um away below bank 2 is routed about 1.9 mm around the bank's end (0.397 pF on one load): -5.24 ns of setup on global-route parasitics.
      - serious
-     - Partly fixed. The lowest bank of each column (banks 2 and 6) now faces the open logic area south of it instead of the channel, and run R2 placed all 852 of bank 2's flops and all 852 of bank 6's on that side (run R1: 811 of bank 2's below it, 41 in the channel). Banks 3 and 7, which still face the channel, keep part of their logic south of the bank below them (run R2: 349 of bank 3's flops and 447 of bank 7's), so their nets still run around a bank's end; the upper banks also place a few hundred flops far from their channel (run R1: 181 of bank 4's flops more than 400 um below it). Placement regions made of each channel and a spine strip at its mouth (run R3) kept every flop of banks 3 and 7 in their channels, but timing-driven placement stops once regions exist, placement without it missed setup by 1.536 ns, and the write path from the sample capture still crosses the columns, so global routing overflowed more than without regions; they are not used. Global routing on run R2 did not converge: nine tenths of its overflow lies over the SRAMs, on the nets that this case describes.
-     - runs R1, R2 and R3 (placement and global route)
+     - Fixed by the new floorplan. The banks stand upright in facing pairs whose channels open south, and each channel is a placement region for its pair's bank logic. Run R7 placed every bank flop in its own channel and no other flop there (R2: 349 of bank 3's flops and 447 of bank 7's south of the bank below), and a global-route probe overflowed 1,608 against R2's 10,038.
+     - runs R1 to R3 and R7 (placement and global route)
+   * - L-1
+     - The bank columns left no north-south path over an SRAM, and each channel opened only towards the spine, so every net between a channel and the logic south of the columns ran round a column's end. Global routing on run R2 did not converge at the reserves that detailed routing needs, with nine tenths of its overflow over the SRAMs.
+     - serious
+     - Banks upright in facing pairs against the north edge, channels open to the south, A's pairs in the west corner and B's in the east, each channel a placement region for its pair's bank logic (implementation plan, section Floorplan). Probe overflow 1,608 against R2's 10,038.
+     - runs R6 and R7 (placement and global route)
+   * - L-2
+     - Run R1 stopped the detailed router after iteration 1 with 68,726 violations, and no antenna round followed, so its DRC, LVS, antenna and slew figures came from an unfinished route.
+     - serious
+     - The router runs to its own end, followed by up to three rounds of diode repair and rerouting.
+     - run R7 (detailed route)
+   * - L-3
+     - On run R1 the worst ``clk_core`` sink was at 2.975 ns against 2.7 ns, unscheduled skew 0.989 ns against 0.6 ns, and six SRAM offsets lay outside 0.15 ns of plan.
+     - serious
+     - The tree's insertion budget is written into the plan (section Clock tree budget) and the tree is built on the new floorplan, with the SRAM branch along the channel mouths.
+     - run R7 (clock tree), clock target script on the final database
+   * - L-4
+     - Run R1 repaired hold in function mode only, and scan shift missed hold by up to 0.414 ns on 706 endpoints.
+     - serious
+     - Stage ``3_1_shift_hold`` repairs hold with the shift constraints after the tree.
+     - runs R2 and R7 (after the tree), R7 after routing
+   * - L-5
+     - The specification's planned size of 66,000 cells differed from the first estimate of about 33,000, and the tile measured 90,738.
+     - minor
+     - The plan gives the measured size and its reason (section Main sizes). ``LANES`` stays 32, and the design is neither padded nor cut.
+     - ``signoff`` size check
+   * - L-6
+     - The specification's limits gained the frozen outline as a goal, which the project's configuration repeated.
+     - minor
+     - The limits file in ``signoff/`` follows the specification's, and the project's own copy of the goal is gone.
+     - ``signoff`` lock and goals checks
+   * - F-1
+     - From a ``clk_core`` pin on the south edge, the farthest register sinks at the north ends of the outer channels lie about 3 mm away, so the 2.7 ns insertion limit needs a buffered rate near 0.08 ns per 100 um, and the SRAM lead adds to the register mean.
+     - serious
+     - The clock tree's budget per level is planned and measured (section Clock tree budget). The pin stays where the south-edge order puts it.
+     - run R7 (clock tree), clock target script on the final database
+   * - F-2
+     - Run R7's placement still overflowed 1,608 gcells in a three-iteration probe, over the banks, on request-pass nets whose loads lie in several channels.
+     - moderate
+     - Open. The full global route runs 30 extra iterations to take these nets through the channel mouths, and its report target fails on any overflow left. Run R7's global route had not converged when this was written (record R6 and R7).
+     - run R7 (global route)
+   * - F-3
+     - The region fill of 47 to 48 % did not match the channel area between the pin edges (46.0 to 46.5 %).
+     - minor
+     - The plan states that the region excludes the halo of each pin edge (407.0 um wide, 320,068 um2).
+     - plan only
+   * - F-4
+     - The derivation named a halo that its numbers did not contain, and did not give the gap between the groups.
+     - minor
+     - The plan gives the width between the pin edges, the halo inside the channel and the 1.04 um between the groups.
+     - plan only
