@@ -89,3 +89,58 @@ reached the far clock gates in 10.9 ns, through 14 levels of ``sg13g2_buf_1`` wi
 on 2,268 endpoints in 12 minutes. ``scan_en`` changes only between shift and capture cycles, so
 the flow's function constraints now give it one shift period (40 ns). Sign-off holds it constant
 in both modes. R7a was restarted from detailed placement with that change.
+
+R7a through the clock tree and global route
+-------------------------------------------
+
+R7a went on from detailed placement at eight threads (flow commits d47e9fc to 2f94454). Setup
+repair at scan stitching made no progress in 20 minutes, and the one after the tree spent 14
+minutes in buffer removal (a stack sample showed ``UnbufferMove`` estimating slews behind wide
+nets); stitching now leaves setup to the tree stage, and later repairs skip buffer removal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold
+     - Other
+   * - detailed placement
+     - -0.750
+     - -438.7
+     - (ideal clocks)
+     - 2,688,527 um2
+   * - after scan stitching
+     - -1.138
+     - -626.8
+     - (ideal clocks)
+     - 2,721,346 um2
+   * - after the tree
+     - -0.505
+     - -17.2
+     - +0.045 ns (fast)
+     - latest sink 2.259 ns, mean 2.053 ns; SRAM lead 0.806 ns slow, 0.354 ns fast
+   * - after shift hold
+     - (not repaired here)
+     - (not repaired here)
+     - shift +0.169 ns slow, +0.048 ns fast
+     - 2,963,897 um2 with the SRAMs
+
+Global routing at the flow's reserves (0.45, 0.35, 0.1, 0.1) had not converged after 30 extra
+iterations, dropped the non-default rule of one clock net (GRT-0273) and started again; it was
+stopped after 35 iterations and 50 minutes. A copy with 0.3 and 0.25 on Metal2 and Metal3
+(``build/c1b``) ended its 30 iterations in 41 minutes with overflow left::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          668283        416837           62.37%             0 /  0 /  0
+    Metal3          883778        537637           60.83%             2 /  0 / 460
+    Metal4          864542        351740           40.69%             1 /  2 / 326
+    Metal5         1081919        239278           22.12%             2 /  1 / 530
+    Total          3498522       1545492           44.18%             5 /  3 / 1316
+
+On its global-route parasitics setup fell to -5.615 ns (TNS -2,401.8 ns). The worst path runs
+from ``u_memory.u_request_pass.compare_sum[14]_reg`` to bank 7's arbiter through rebuffered
+nets of 2.332, 1.698 and 1.932 ns, the detours of nets that serve several channels. A probe of
+the shift-hold database gave 2,450 (2,071 over the banks), so the tree did not add much; the
+cause is the request-pass nets of F-2 in the design review, not the reserves.
