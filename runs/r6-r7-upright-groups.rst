@@ -144,3 +144,47 @@ from ``u_memory.u_request_pass.compare_sum[14]_reg`` to bank 7's arbiter through
 nets of 2.332, 1.698 and 1.932 ns, the detours of nets that serve several channels. A probe of
 the shift-hold database gave 2,450 (2,071 over the banks), so the tree did not add much; the
 cause is the request-pass nets of F-2 in the design review, not the reserves.
+
+Where the crossing nets come from
+---------------------------------
+
+The cells of R7a's worst global-route path, in the shift-hold database, hop between the
+channels: ``rebuffer11139`` at (2135, 869) um below the mouth of banks 6 and 7,
+``fanout7944`` at (2172, 1346) in that channel, ``rebuffer11248`` at (1477, 1402) in the channel
+of banks 4 and 5, ``rebuffer11633`` at (517, 1353) in the channel of banks 0 and 1, the decode
+``_095549_`` at (504, 794) below it, and so on, eight crossings before bank 7's arbiter. The
+regions are inclusive: they hold the bank logic in, but keep neither the shared request-pass
+decodes nor the repair buffers of nets with loads in several channels out, and each such hop
+crosses two banks.
+
+R8: a buffer at each channel mouth (trial)
+------------------------------------------
+
+``build/c5`` repeated R7a from detailed placement with one extra step before electrical
+repair: every net whose loads lie in two or more channels gave each channel's loads a
+``sg13g2_buf_4`` at the middle of that channel's mouth (411 buffers on 137 nets). Setup after
+placement fell to -1.563 ns (TNS -1,908.8 ns; R7a -0.750 ns), and the probe overflowed more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Probe overflow
+     - Over the banks
+     - Elsewhere
+     - Horizontal / vertical
+   * - R7a
+     - 1,608
+     - 1,487
+     - 121
+     - 1,451 / 157
+   * - R8
+     - 2,948
+     - 1,283
+     - 1,665
+     - 413 / 2,535
+
+The crossings over the banks fell only a little, and the mouths, where all the new buffers
+stand, filled up (``r8-overflow.png``). The step is not kept. The next attempt keeps the
+unrelated logic out of the channels during placement (exclusive regions) together with a split
+of multi-channel nets along the south band, and is judged by the same probe.

@@ -129,14 +129,24 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 2,697,125 to 2,716,080 placed
    * - R7
      - 15eb732
-     - R7a: see record; R7b stopped in placement repair; R7c three-iteration probe
+     - R7a: global route, not converged (1,316 left after 30 iterations at reserves 0.3, 0.25, 0.1, 0.1); R7b stopped in placement repair; R7c three-iteration probe
      - 90,738
      - R7a -0.750 (placement), -0.505 (after the tree, estimated); R7c +0.003 (placement)
      - R7a -438.7 (placement), -17.2 (after the tree)
      - R7a +0.045 (after the tree); shift +0.048 fast, +0.169 slow
-     - R7a 1,608 and R7c 17,608 in three-iteration probes
+     - R7a 1,608 and R7c 17,608 in three-iteration probes; R7a 1,316 after full global routing
      - not run
      - R7a 2,963,897 (cells and macros, after shift hold)
+   * - R8
+     - 15eb732
+     - three-iteration probe, R7a with a buffer at each channel mouth (trial)
+     - 90,738
+     - -1.563 (placement)
+     - -1,908.8 (placement)
+     - not reached
+     - 2,948 in a three-iteration probe
+     - not run
+     - see record
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -174,4 +184,4 @@ Records
 * P4: wide bank channels with the new lane. Placement timing met on the floorplan that routes.
 * R1: first routed tile, GDS and the whole sign-off run. Clock nets on Metal4 and Metal5, repair after global routing, a router that does not converge on Metal2 and Metal3, and the first verdict.
 * R2 to R5: routability of the bank columns, stopped at global route. The lowest banks face south, scan-shift hold is repaired, bank regions and an upright row of banks are tried; global routing does not converge, because nets between the channels and the south area cross the SRAM columns, and the row makes east-west nets cross the banks instead.
-* R6 and R7: upright SRAM groups. Channel width alone leaves the channels full of unrelated logic (R6); regions for the bank logic in channels as wide as the core allows bring the probe overflow to 1,608 (R7).
+* R6 to R8: upright SRAM groups. Channel width alone leaves the channels full of unrelated logic (R6); regions for the bank logic in channels as wide as the core allows bring the probe overflow to 1,608 (R7).
