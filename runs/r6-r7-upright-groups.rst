@@ -1,4 +1,4 @@
-R6 and R7: upright SRAM groups
+R6 to R9: upright SRAM groups
 ==============================
 
 Runs R2 to R5 showed that the bank columns cannot route: every net between a channel and the
@@ -188,3 +188,17 @@ The crossings over the banks fell only a little, and the mouths, where all the n
 stand, filled up (``r8-overflow.png``). The step is not kept. The next attempt keeps the
 unrelated logic out of the channels during placement (exclusive regions) together with a split
 of multi-channel nets along the south band, and is judged by the same probe.
+
+R9: exclusive regions (trial)
+-----------------------------
+
+``build/c6`` repeated R7a's global placement with the regions set exclusive. The placed cells
+by zone came out exactly as in R7a (5,187 to 5,252 cells of traced bank logic in each channel,
+none of the request pass), so the placer already kept unrelated cells out, and the run was
+stopped before detailed placement. What the channels hold besides their bank logic comes from
+the later stages: after shift hold they hold 4,367 ``fanout``, 932 ``wire`` and 401
+``rebuffer`` cells of the repair steps, besides 27,721 cells of bank logic and the clock tree's
+own buffers. Repair buffers that serve loads in several channels are the ones that cross the
+banks. The next attempt buffers each multi-channel net per channel before electrical repair,
+with each channel's buffer at the centre of its own loads rather than at the mouth (R8), and
+keeps repair from moving cells across the banks.
