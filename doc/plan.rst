@@ -396,6 +396,11 @@ Per pair of banks, the width follows from the area of the bank logic and from th
 
 The area sets the width, so the channels take the widest value that fits, 418.08 um between the pin edges, and the groups fill the north edge. The groups stand 1.04 um apart in the middle. The 5.04 um halo of each pin edge lies inside the channel, so each region is 407.0 um wide (320,068 um2), and it is 47 to 48 % full before repair.
 
+Open: nets that serve several channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement keeps each bank's logic in its own channel, but global routing of run R7a did not converge (1,316 gcells of overflow left after 30 iterations at reserves of 0.3 and 0.25 on Metal2 and Metal3). The overflow lies over the banks, on request-pass nets whose loads lie in several channels and on the repair buffers that such nets get, which legalization puts in the channels. The repair steps build their buffer trees as if a net could cross a bank. Such a net must reach each channel through its own mouth, so the flow has to split it by channel before electrical repair; a buffer at each mouth was tried (run R8) and crowded the mouths. This stays open until a global route converges on the reserves above.
+
 Power grid
 ~~~~~~~~~~
 
