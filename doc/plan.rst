@@ -399,7 +399,7 @@ The area sets the width, so the channels take the widest value that fits, 418.08
 Open: nets that serve several channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The arrangement keeps each bank's logic in its own channel, but global routing of run R7a did not converge (1,316 gcells of overflow left after 30 iterations at reserves of 0.3 and 0.25 on Metal2 and Metal3). The overflow lies over the banks, on request-pass nets whose loads lie in several channels and on the repair buffers that such nets get, which legalization puts in the channels. The repair steps build their buffer trees as if a net could cross a bank. Such a net must reach each channel through its own mouth, so the flow has to split it by channel before electrical repair; a buffer at each mouth was tried (run R8) and crowded the mouths. This stays open until a global route converges on the reserves above.
+The arrangement keeps each bank's logic in its own channel, but global routing of run R7a did not converge (1,316 gcells of overflow left after 30 iterations at reserves of 0.3 and 0.25 on Metal2 and Metal3). The overflow lies over the banks, on request-pass nets whose loads lie in several channels and on the repair buffers that such nets get, which legalization puts in the channels. The repair steps build their buffer trees as if a net could cross a bank. Such a net must reach each channel through its own mouth, so detailed placement now splits it by channel before electrical repair, with a buffer at the centre of each channel's loads (run R10: probe overflow 1,174 against R7a's 1,608; a buffer at each mouth crowded the mouths, run R8). This stays open until a global route converges on the reserves above.
 
 Power grid
 ~~~~~~~~~~

@@ -1,5 +1,5 @@
-R6 to R9: upright SRAM groups
-==============================
+R6 to R10: upright SRAM groups
+===============================
 
 Runs R2 to R5 showed that the bank columns cannot route: every net between a channel and the
 logic south of a column runs round the column's end. R6 and R7 try the arrangement that keeps
@@ -202,3 +202,33 @@ own buffers. Repair buffers that serve loads in several channels are the ones th
 banks. The next attempt buffers each multi-channel net per channel before electrical repair,
 with each channel's buffer at the centre of its own loads rather than at the mouth (R8), and
 keeps repair from moving cells across the banks.
+
+R10: a buffer per channel at the centre of its loads
+----------------------------------------------------
+
+``build/c7`` repeated R7a from detailed placement with the split of R8, but each channel's
+buffer stands at the centre of that channel's loads, and nets whose driver lies in another
+channel are split too (414 buffers on 140 nets; ``flow/place_detail.tcl``, section CHANNEL
+BUFFERS). Setup after placement: -0.814 ns, TNS -416.9 ns (R7a: -0.750 and -438.7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Probe overflow
+     - Over the banks
+     - Elsewhere
+   * - R7a
+     - 1,608
+     - 1,487
+     - 121
+   * - R10
+     - 1,174
+     - 1,050
+     - 124
+
+The split is kept. What is left (``r10-overflow.png``) still lies over the inner banks of each
+group, in scattered gcells and in a few straight runs across banks 1 and 2 and bank 5, from nets
+whose driver stands in one channel and whose loads stand in another, and from the repair trees
+that electrical repair builds after the split. R10 has not been taken through the tree and
+global route.

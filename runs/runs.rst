@@ -157,6 +157,16 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - not run (placement identical to R7a by zone)
      - not run
      - see record
+   * - R10
+     - 15eb732
+     - three-iteration probe, R7a with a buffer per channel at the centre of its loads
+     - 90,738
+     - -0.814 (placement)
+     - -416.9 (placement)
+     - not reached
+     - 1,174 in a three-iteration probe
+     - not run
+     - see record
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -194,4 +204,4 @@ Records
 * P4: wide bank channels with the new lane. Placement timing met on the floorplan that routes.
 * R1: first routed tile, GDS and the whole sign-off run. Clock nets on Metal4 and Metal5, repair after global routing, a router that does not converge on Metal2 and Metal3, and the first verdict.
 * R2 to R5: routability of the bank columns, stopped at global route. The lowest banks face south, scan-shift hold is repaired, bank regions and an upright row of banks are tried; global routing does not converge, because nets between the channels and the south area cross the SRAM columns, and the row makes east-west nets cross the banks instead.
-* R6 to R9: upright SRAM groups. Channel width alone leaves the channels full of unrelated logic (R6); regions for the bank logic in channels as wide as the core allows bring the probe overflow to 1,608 (R7).
+* R6 to R10: upright SRAM groups. Channel width alone leaves the channels full of unrelated logic (R6); regions for the bank logic in channels as wide as the core allows bring the probe overflow to 1,608 (R7).
