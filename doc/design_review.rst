@@ -145,8 +145,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - F-2
      - Run R7's placement still overflowed 1,608 gcells in a three-iteration probe, over the banks, on request-pass nets whose loads lie in several channels.
      - moderate
-     - Open. The full global route runs 30 extra iterations to take these nets through the channel mouths, and its report target fails on any overflow left. Run R7's global route had not converged when this was written (record R6 and R7).
-     - run R7 (global route)
+     - Partly fixed. Detailed placement splits every net that reaches several channels, with a buffer at the centre of each channel's loads (run R10: probe overflow 1,174). Global routing of R7a, before the split, kept 1,316 gcells of overflow after 30 iterations; the case stays open until a global route converges.
+     - runs R7a (global route) and R10 (probe)
    * - F-3
      - The region fill of 47 to 48 % did not match the channel area between the pin edges (46.0 to 46.5 %).
      - minor

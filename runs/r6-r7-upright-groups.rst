@@ -143,7 +143,8 @@ On its global-route parasitics setup fell to -5.615 ns (TNS -2,401.8 ns). The wo
 from ``u_memory.u_request_pass.compare_sum[14]_reg`` to bank 7's arbiter through rebuffered
 nets of 2.332, 1.698 and 1.932 ns, the detours of nets that serve several channels. A probe of
 the shift-hold database gave 2,450 (2,071 over the banks), so the tree did not add much; the
-cause is the request-pass nets of F-2 in the design review, not the reserves.
+cause is the request-pass nets of F-2 in the design review, not the reserves. The repair steps
+of that copy were stopped after an hour, before they reported.
 
 Where the crossing nets come from
 ---------------------------------
