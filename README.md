@@ -10,7 +10,7 @@ Run R7's placement: the eight SRAMs stand upright against the north edge in faci
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants` on RTL 15eb732 (run S1, repeated at commit 5b2bb6c with the same figures). Routed and sign-off figures come from run R1 (flow commit 3ba3399, sign-off at commit 04df40c), the only routed run so far; R7 figures come from flow commits 5b2bb6c to 2f94454 (record R6 to R9).
+Bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants` on RTL 15eb732 (run S1, repeated at commit 5b2bb6c with the same figures). Routed and sign-off figures come from run R1 (flow commit 3ba3399, sign-off at commit 04df40c), the only routed run so far; R7 figures come from flow commits 5b2bb6c to 2f94454 and R10 from 5511e5e (record R6 to R10).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Bench, coverage and mutant figures come from `signoff run --only lock,design,ben
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants (S1) |
 | Cells after synthesis | planned size 66,000, 1.5 times allowed | 90,738 | synthesis, R1 and R7 |
 | Outline and utilization | 53 %, 1.6:1, long edge south | 53.00 %, die 2683.20 x 1697.22 um | floorplan, R7; floorplan check passes |
-| Global-route overflow | none at the reserves detailed routing needs | probe 1,608 (R7a placement, R1's floorplan: 10,038 in R2); full route 1,316 after 30 iterations (R7a, reserves 0.3 and 0.25) | `make gr-probe`, R2 and R7; R7a route log |
+| Global-route overflow | none at the reserves detailed routing needs | probe 1,174 (R10), 1,608 (R7a), R1's floorplan 10,038 (R2); full route 1,316 after 30 iterations (R7a, reserves 0.3 and 0.25) | `make gr-probe`, R2, R7a and R10; R7a route log |
 | Setup, slow corner | no negative slack | R7a: -0.505 ns after the tree (estimated), -5.615 ns on global-route parasitics; R1: -2.904 ns in sign-off on an unfinished route | R7a tree and route stages, R1 sign-off |
 | Hold, both modes | no negative slack | R7: func +0.045 ns after the tree, shift +0.048 ns fast and +0.169 ns slow (estimated); R1: -0.414 ns shift | R7 shift-hold stage, R1 sign-off |
 | clk_core insertion, every sink | 2.7 ns or less | R7: 2.259 ns after the tree (estimated); R1: 2.975 ns routed | R7 tree stage, R1 clock target script |
@@ -45,7 +45,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure where sign-off judges it):
 
-* Not signed off. Global routing of R7a did not converge (1,316 gcells of overflow left, setup -5.615 ns on its parasitics), because request-pass nets that serve several channels, and their repair buffers, cross the banks (plan, section Floorplan; record R6 to R9). Detailed routing waits for a converged global route, so routing, antennas, DRC, LVS, slack, clock-pin slew and electrical stand with R1's figures.
+* Not signed off. Global routing of R7a did not converge (1,316 gcells of overflow left, setup -5.615 ns on its parasitics), because request-pass nets that serve several channels, and their repair buffers, cross the banks (plan, section Floorplan; record R6 to R10). Detailed placement now splits such nets by channel, which brought the probe to 1,174 (R10), but R10 has not yet been routed. Detailed routing waits for a converged global route, so routing, antennas, DRC, LVS, slack, clock-pin slew and electrical stand with R1's figures.
 * Release 1.0 is not made: there is no routed database on the new floorplan.
 * Four mutants survive. None of them changes an output for legal inputs: a write-through read of an SRAM that no register takes, an SRAM enable in an idle slot, the commit clear bit that every commit rewrites, and the first stage of the commit request synchronizer without reset, which the minimum reset width hides. The testbench may not reach inside the design, so no assertion on the internal signal can catch them.
 
