@@ -122,8 +122,9 @@ GR_ANTENNA_ITERATIONS       := 0
 # DETAILED ROUTE
 # The router runs to its own end (64 iterations at most), at a pinned thread count so that a run
 # repeats. Run R1 had stopped it after iteration 1 with 68,726 violations on a floorplan that
-# did not route.
-ROUTE_THREADS        := 14
+# did not route. Eleven threads leave four of the machine's fifteen cores for a side run of
+# four threads (an ECO or a probe on another database) without oversubscribing.
+ROUTE_THREADS        := 11
 DETAIL_ROUTE_END_ITER := 64
 # Rounds of diode repair and rerouting after the first detailed route.
 ANTENNA_ROUNDS       := 3
