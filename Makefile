@@ -85,10 +85,10 @@ $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
 	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_THREADS DETAIL_ROUTE_END_ITER)
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/repair.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN FILL_CELLS DETAIL_ROUTE_END_ITER)
+	$(call stamp,$< flow/eco.tcl flow/repair.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN FILL_CELLS DETAIL_ROUTE_END_ITER ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS)
 
 $(STAMPS)/final: $(BUILD)/5_1_eco.odb FORCE
-	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(TIMING) $(RCX_RULES),)
+	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(SRAM_BAND_LIST) $(TIMING) $(RCX_RULES),SRAM)
 
 $(STAMPS)/gds: $(BUILD)/final.odb FORCE
 	$(call stamp,$(BUILD)/final.def scripts/def2gds.py $(STREAM_MAP) $(KIT_GDS) $(TECH_LEF) $(CELL_LEFS),DESIGN)
@@ -221,7 +221,7 @@ include flow/skew.mk
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
 $(REPORTS)/clock_targets_%.txt: $(BUILD)/final.odb scripts/check_clock_targets.tcl $(FUNC_SDC)
-	CHECK_DB=$< CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" CHECK_SDC=$(FUNC_SDC) \
+	CHECK_DB=$< CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" CHECK_SDC="$(FUNC_SDC)" \
 	  CHECK_SPEF=$(BUILD)/final_$*.spef CHECK_REPORT=$(REPORTS)/clock_targets_$*.rpt $(OPENROAD) scripts/check_clock_targets.tcl \
 	  2>&1 | tee $(LOGS)/clock_targets_$*.log
 	cp $(REPORTS)/clock_targets_$*.rpt $@
@@ -230,7 +230,7 @@ clock-targets: $(REPORTS)/clock_targets_slow.txt $(REPORTS)/clock_targets_fast.t
 
 # Passes only when the check fails on the database before the clock tree.
 clock-targets-fail-demo: $(BUILD)/2_3_scan_stitch.odb
-	! CHECK_DB=$< CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC=$(FUNC_SDC) CHECK_ESTIMATE=1 \
+	! CHECK_DB=$< CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC="$(FUNC_SDC)" CHECK_ESTIMATE=1 \
 	  CHECK_REPORT=$(BUILD)/clock_targets_fail.txt $(OPENROAD) scripts/check_clock_targets.tcl > $(LOGS)/clock_targets_fail.log 2>&1
 	grep -q '^check_clock_targets: FAIL' $(LOGS)/clock_targets_fail.log
 

@@ -55,11 +55,8 @@ set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 set static_inputs [get_ports {rst_core_n rst_smp_n presetn test_mode scan_in[*]}]
 set_max_delay 7.142 -ignore_clock_latency -from $static_inputs
 set_false_path -hold -from $static_inputs
-# scan_en changes only between a shift and a capture cycle of the 25 MHz scan clocks, so it gets
-# one shift period. It reaches every flop and clock gate of the die, whose tree does not fit the
-# core period (run R7: 10.9 ns).
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# scan_en is held low in function mode (mbf_tile_func_case.sdc); the flow times its changes with
+# the bound in mbf_tile_func_flow.sdc.
 # scan_out is tied low until the chains are stitched, and in function it is static like scan_in.
 set_max_delay 7.142 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

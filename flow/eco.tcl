@@ -59,10 +59,11 @@ utl::redirectFileEnd
 
 # REPAIR
 # Slew and capacitance, setup at the slow corner and hold at the fast one in function mode,
-# then hold in scan shift. Cells move only as far as legalization needs.
+# then hold in scan shift. Cells move only as far as legalization needs. Repair works on the
+# extracted parasitics read above; a net that it makes or changes has no extracted figure until
+# the stage extracts again at its end.
 set before [net_states]
 remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -73,20 +74,51 @@ check_placement -verbose
 
 # Nets whose cells were added, resized or moved lose their wires and are routed again.
 set after [net_states]
-set rerouted 0
+set dirty {}
 dict for {name state} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  lappend dirty $name
+}
+set rerouted 0
+foreach name $dirty {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-puts "eco: $rerouted nets lose their wires"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+puts "eco: [llength $dirty] nets changed, $rerouted of them lose their wires"
 
-detailed_route -output_drc $reports/route_drc_eco.rpt -or_seed 1 -verbose 1 \
-  -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
+# GUIDES
+# A global route of the whole block with the settings of the global route stage gives every
+# net a guide. The detailed router leaves the nets that still have their wires alone unless a
+# violation is next to them, and routes the rest along the new guides. An incremental global
+# route from the saved guides did not end on run R11d: after 60 minutes it was still in maze
+# search on 5,965 nets, with nothing in the log. A whole route is bounded by its congestion
+# iterations and logs each one.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/congestion_eco.rpt -verbose
+
+proc route {round} {
+  detailed_route -output_drc $::reports/route_drc_eco_$round.rpt -or_seed 1 -verbose 1 \
+    -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) -drc_report_iter_step 1
+}
+route 0
+
+# ANTENNAS
+# New buffers and rerouted nets can break the ratios again; the same rounds as after the first
+# detailed route.
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  set violations [check_antennas -report_file $reports/route_antennas_eco_[expr {$round - 1}].txt]
+  puts "eco antenna round $round: $violations nets over the ratio"
+  if {!$violations} break
+  repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_placement
+  route $round
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

@@ -7,11 +7,14 @@ foreach lib $::env(FAST_LIBS) {
 }
 
 # A warning while the constraints are read fails the stage. It is usually a name that matches nothing.
-proc read_constraints {sdc} {
-  utl::teeStringBegin
-  read_sdc $sdc
-  set log [utl::teeStringEnd]
-  if {[regexp -line {^\[WARNING [^\]]+\].*$} $log warning]} {
-    error "$sdc: $warning"
+# The argument is a list of files, read in order.
+proc read_constraints {files} {
+  foreach sdc $files {
+    utl::teeStringBegin
+    read_sdc $sdc
+    set log [utl::teeStringEnd]
+    if {[regexp -line {^\[WARNING [^\]]+\].*$} $log warning]} {
+      error "$sdc: $warning"
+    }
   }
 }

@@ -19,7 +19,10 @@ RC_TCL    := $(PLATFORM)/setRC.tcl
 RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 STREAM_MAP := $(PLATFORM)/sg13g2.map
 KIT_GDS   := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
-FUNC_SDC  := constraints/mbf_tile_func.sdc
+# The flow's function mode: sign-off's function SDC and the flow's bound on scan_en, which
+# sign-off holds low. Sign-off, the views and the skew schedule take the first file with the case
+# analysis file instead.
+FUNC_SDC  := constraints/mbf_tile_func.sdc constraints/mbf_tile_func_flow.sdc
 SHIFT_SDC := constraints/mbf_tile_shift.sdc
 
 # SYNTHESIS

@@ -6,7 +6,7 @@ SKEW_RUN      ?=
 SKEW_WORK     ?= $(BUILD)/skew
 SKEW_SCHEDULE ?= doc/skew_schedule.rst
 SKEW_THREADS  ?= 2
-SKEW_SDC      := $(FUNC_SDC) constraints/$(DESIGN)_func_case.sdc
+SKEW_SDC      := $(firstword $(FUNC_SDC)) constraints/$(DESIGN)_func_case.sdc
 # Planned clk_core register latency, ns at the slow and the fast corner.
 SKEW_REGISTER_LATENCY := 2.0 0.96
 

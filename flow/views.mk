@@ -9,7 +9,7 @@ VIEW_MODES   := func shift
 VIEW_CORNERS := slow fast
 STA          := sta -no_init -no_splash -exit -threads $(NUM_THREADS)
 
-view_sdc_func  := $(FUNC_SDC) constraints/$(DESIGN)_func_case.sdc
+view_sdc_func  := $(firstword $(FUNC_SDC)) constraints/$(DESIGN)_func_case.sdc
 view_sdc_shift := $(SHIFT_SDC)
 view_libs       = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 

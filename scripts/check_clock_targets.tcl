@@ -24,7 +24,9 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+foreach sdc $::env(CHECK_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
