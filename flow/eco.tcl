@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # EXTRACTED PARASITICS
 # The same extraction as the final stage, so that repair starts from the figures sign-off sees.
 proc extract_corners {} {
-  foreach {corner factor} {slow 1.11 fast 0.89} {
+  foreach {corner factor} $::rc_corner_factors {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
@@ -62,8 +62,23 @@ utl::redirectFileEnd
 # then hold in scan shift. Cells move only as far as legalization needs. Repair works on the
 # extracted parasitics read above; a net that it makes or changes has no extracted figure until
 # the stage extracts again at its end.
+#
+# The incremental global route starts from the guides saved with the routed database, on the
+# routing resources of the global route stage, and routes again only the nets that repair
+# touches. Its congestion iterations are bounded and logged: on run R11d, with no bound given
+# (50 by default) and no congestion allowed, it was still in maze search on 5,965 nets after
+# 60 minutes and logged nothing. A whole global route instead (tried on R11d's database) gave
+# every net a new guide, and the detailed router then routed every net again (10 % of its first
+# iteration in 12 minutes on four threads), which is no ECO.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+  error "5_route.odb holds no global routes"
+}
 set before [net_states]
 remove_fillers
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -88,18 +103,7 @@ foreach name $dirty {
   }
 }
 puts "eco: [llength $dirty] nets changed, $rerouted of them lose their wires"
-
-# GUIDES
-# A global route of the whole block with the settings of the global route stage gives every
-# net a guide. The detailed router leaves the nets that still have their wires alone unless a
-# violation is next to them, and routes the rest along the new guides. An incremental global
-# route from the saved guides did not end on run R11d: after 60 minutes it was still in maze
-# search on 5,965 nets, with nothing in the log. A whole route is bounded by its congestion
-# iterations and logs each one.
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/congestion_eco.rpt -verbose
 
 proc route {round} {

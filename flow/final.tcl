@@ -85,7 +85,7 @@ write_abstract_lef -bloat_occupied_layers $build/final.lef
 # PARASITICS
 # The kit's OpenRCX rules hold one nominal model. The slow corner takes it at 111 % and the
 # fast corner at 89 %, the spread that the sign-off tool states for this kit's corners.
-foreach {corner factor} {slow 1.11 fast 0.89} {
+foreach {corner factor} $::rc_corner_factors {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor

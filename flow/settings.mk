@@ -15,7 +15,10 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # The kit has the SRAM's fast view at -55 C only, against -40 C for the cells.
 FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
-RC_TCL    := $(PLATFORM)/setRC.tcl
+# Wire estimates: the platform's RC figures, scaled per corner by flow/rc.tcl. Extraction in
+# the ECO and final stages takes the kit's nominal OpenRCX model and the same factors.
+PLATFORM_RC := $(PLATFORM)/setRC.tcl
+RC_TCL    := flow/rc.tcl
 RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
 STREAM_MAP := $(PLATFORM)/sg13g2.map
 KIT_GDS   := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
@@ -90,6 +93,10 @@ BANK_REGIONS            := 1
 CTS_CLUSTER_SIZE     := 8
 CTS_CLUSTER_DIAMETER := 200
 CTS_BUF_DISTANCE     := 400
+# Widest half-perimeter of a tree net's loads before they are split into groups behind buffers
+# of their own (flow/cts.tcl, section Long tree nets). Leaf clusters span up to twice
+# CTS_CLUSTER_DIAMETER and stay whole.
+CTS_NET_SPAN         := 400
 # Root wires, the SRAM branch and the clk_smp delay, which carry no sinks on the way.
 CLOCK_TRUNK_DISTANCE := 600
 # Buffer spacing on the SRAM branch. At 600 um its eight stages made the SRAMs lag their plan by
@@ -129,6 +136,9 @@ GR_ANTENNA_ITERATIONS       := 0
 # four threads (an ECO or a probe on another database) without oversubscribing.
 ROUTE_THREADS        := 11
 DETAIL_ROUTE_END_ITER := 64
+# Congestion iterations of the ECO stage's incremental global route. What overflow is left goes
+# to the detailed router, which resolves it locally.
+ECO_CONGESTION_ITERATIONS := 10
 # Rounds of diode repair and rerouting after the first detailed route.
 ANTENNA_ROUNDS       := 3
 
