@@ -94,6 +94,30 @@ dict for {name state} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
   lappend dirty $name
 }
+# Nets on the SRAM pins and the block's ports are routed again too. Their routed wires start
+# with a pin-access extension that the detailed router, reading the database afresh, takes for a
+# non-orthogonal wire (DRT-1010): on R11d's database that stopped the stage in the router's
+# first iteration, after 63 such wires, every one at an SRAM pin edge or a port.
+set changed [dict create]
+foreach name $dirty {
+  dict set changed $name 1
+}
+set pinned 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed [$net getName]]} continue
+  set on_pin [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set on_pin 1
+      break
+    }
+  }
+  if {$on_pin} {
+    lappend dirty [$net getName]
+    incr pinned
+  }
+}
+puts "eco: $pinned more nets on SRAM pins and ports are routed again"
 set rerouted 0
 foreach name $dirty {
   set wire [[$block findNet $name] getWire]
@@ -102,7 +126,7 @@ foreach name $dirty {
     incr rerouted
   }
 }
-puts "eco: [llength $dirty] nets changed, $rerouted of them lose their wires"
+puts "eco: [llength $dirty] nets to route again, $rerouted of them lose their wires"
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/congestion_eco.rpt -verbose
 
