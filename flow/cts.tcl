@@ -151,57 +151,6 @@ foreach buffer [get_cells clkbuf_*] {
 }
 puts "split $split clock buffer loads"
 
-# LONG TREE NETS
-# The builder's last levels can drive loads far apart: in run R14 the H-tree net
-# clknet_7_63__leaf_clk_core_regs spans 1,010 um (half-perimeter) between its leaf buffers, and
-# in R11d the same net took 2,403 um of routed wire round the SRAM columns, with 0.76 ns of wire
-# delay to its farthest leaf buffer at the slow corner. Placement estimates see neither the
-# detour nor that delay. The loads of every tree net wider than CTS_NET_SPAN are split at the
-# widest gap along the longer side until each group spans CTS_NET_SPAN or less, and each group
-# that lies more than half that from the driver gets a buf_16 at its centroid.
-proc span_groups {items limit} {
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] < 2 || $width + $height <= $limit} {
-    return [list $items]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -real -index $axis $items]
-  set cut 1
-  set widest -1.0
-  for {set k 1} {$k < [llength $sorted]} {incr k} {
-    set gap [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $k
-    }
-  }
-  return [concat [span_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [span_groups [lrange $sorted $cut end] $limit]]
-}
-set spanned 0
-foreach buffer [get_cells {clkbuf_* clksplit_*}] {
-  set output [get_pins -of_objects $buffer -filter "direction == output"]
-  set net [get_nets -of_objects $output]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {[llength $loads] < 2} continue
-  set items [lmap pin $loads {concat [centroid [list $pin]] [list $pin]}]
-  set groups [span_groups $items $::env(CTS_NET_SPAN)]
-  if {[llength $groups] < 2} continue
-  lassign [centroid [list $output]] driver_x driver_y
-  foreach group $groups {
-    set pins [lmap item $group {lindex $item 2}]
-    lassign [centroid $pins] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $::env(CTS_NET_SPAN) / 2.0} continue
-    set name clkspan_[incr spanned]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $pins -location [list $x $y] \
-      -buffer_name $name -net_name $name
-  }
-}
-puts "$spanned buffers on wide clock tree nets"
-
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement

@@ -93,10 +93,6 @@ BANK_REGIONS            := 1
 CTS_CLUSTER_SIZE     := 8
 CTS_CLUSTER_DIAMETER := 200
 CTS_BUF_DISTANCE     := 400
-# Widest half-perimeter of a tree net's loads before they are split into groups behind buffers
-# of their own (flow/cts.tcl, section Long tree nets). Leaf clusters span up to twice
-# CTS_CLUSTER_DIAMETER and stay whole.
-CTS_NET_SPAN         := 400
 # Root wires, the SRAM branch and the clk_smp delay, which carry no sinks on the way.
 CLOCK_TRUNK_DISTANCE := 600
 # Buffer spacing on the SRAM branch. At 600 um its eight stages made the SRAMs lag their plan by

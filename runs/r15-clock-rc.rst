@@ -50,4 +50,33 @@ Change (flow commit f083993)
   spans 400 um or less, and each group more than 200 um from the driver gets a buf_16 at its
   centroid.
 
-R15 (``build/c15``) repeats the whole flow with both, from the same synthesis.
+R15 (``build/c15``) repeats the whole flow with both, from the same synthesis, through global
+route (flow commit fbfa533, two threads).
+
+R15 (``build/c15``): worse on every count, and the wide-net split goes
+-----------------------------------------------------------------------
+
+.. code-block:: text
+
+                                           R14 (c14)            R15 (c15)
+   detailed placement, setup WNS / TNS     -0.874 / -269 (R13)  -1.257 / -1,457 ns   (ideal clocks)
+   buffers on wide tree nets               -                    263
+   skew trim: latest sink, buffers added   2.243 ns, 638        2.675 ns, 4,127      (placement estimates)
+   clk_core register mean, slow            2.036 ns             2.445 ns
+   global route, setup WNS / TNS           -0.557 / -213 ns     -2.802 / -31.8 ns
+   global route, latest clk_core sink      2.540 ns             2.648 ns
+   area after global route                 2,974,466 um2        3,070,014 um2
+
+R14's global-route figures here are its database re-estimated with ``flow/rc.tcl``
+(``estimate_parasitics -global_routing``, the same RC as R15); with the platform's nominal RC
+the stage had reported -0.118 ns and a latest sink of 2.454 ns. R13's placement figures are on
+nominal RC.
+
+The split put a buffer on 263 branches. The tree is balanced on placement estimates, which see
+the added buffer but not the wire it saves, so those branches became the latest, and the skew
+trim then delayed nearly every other leaf net to match: 4,127 trim buffers, 0.41 ns more on the
+register mean and 95,548 um2 more area. The split is taken out of ``flow/cts.tcl``; a tree that
+is to gain from it needs its balance judged on routed-wire estimates. The per-corner RC stays:
+it makes the estimates match what extraction will find (R14's setup at global route reads
+-0.557 ns with it, against -0.118 ns without), and no stage below placement has a reason to
+time on nominal wires at the slow corner.
