@@ -1,6 +1,26 @@
 R14 routed, the ECO stage, and R15: estimates at the corners' RC, and wide tree nets
 ===================================================================================
 
+R14's detailed route (``build/c14``, flow commit 88e57fa, 11 threads)
+----------------------------------------------------------------------
+
+Detailed routing of R14's global route ended with no violation after 17 iterations, in 3 h 36 min
+with the three antenna rounds, while sharing the machine:
+
+.. code-block:: text
+
+   violations by iteration:  77,598  37,592  35,339  3,183  557  230  170  93  33  33  29  27  22  22  2  2  0
+   antenna round 1: 1,275 nets, 1,599 diodes and 15 jumpers; rerouted to 0 in 14 iterations
+   antenna round 2: 39 nets; rerouted to 0 in 5 iterations
+   antenna round 3: 1 net; rerouted to 0; then 0 net and 0 pin violations (ANT-0002, ANT-0001)
+   area 2,983,452 um2
+
+On the parasitics extracted by the ECO stage (OpenRCX, 111 %) the routed block has setup
+-1.658 ns (TNS -446 ns) at the slow corner and hold -0.003 ns at the fast one. The worst setup
+path is an SRAM address: ``u_memory.g_bank[1].u_bank.frame_slot[0]_reg`` to bank 1's
+``A_ADDR[0]``, through an ``a221oi_1`` and a ``nand4_1`` that drive 0.166 and 0.112 pF of
+routed wire with 3.2 and 2.3 ns slews.
+
 Routed clock latency (R11d)
 ---------------------------
 
@@ -80,3 +100,29 @@ is to gain from it needs its balance judged on routed-wire estimates. The per-co
 it makes the estimates match what extraction will find (R14's setup at global route reads
 -0.557 ns with it, against -0.118 ns without), and no stage below placement has a reason to
 time on nominal wires at the slow corner.
+
+The ECO stage
+-------------
+
+R11d's ECO (flow commit 076c4ae) did not end: its incremental global route of 5,965 nets was
+still in maze search after 60 minutes with nothing in the log. That call gave no congestion
+bound (50 iterations by default), allowed no congestion, and ran on default routing resources,
+not the global route stage's. Three trials followed on a copy of R11d's routed database
+(``build/c11f``, four threads, flow commits b56bdf9 to fbfa533):
+
+* A whole global route instead of the incremental one, with the stage's layer adjustments and
+  30 congestion iterations, ended with 10 overflow. But every net then had a new guide, and the
+  detailed router routed every net again: 10 % of its first iteration took 12 minutes, as long
+  as a first detailed route. Stopped.
+* The incremental route again, on the global route stage's layer adjustments, with
+  ``-allow_congestion -congestion_iterations 10 -verbose``: it rerouted 3,387 nets and ended at
+  once with 25 overflow (``GRT-0009``, ``GRT-0096``). The detailed router's first iteration then
+  met 63 routed wires that it could not read back, each reported as a non-orthogonal wire
+  (``DRT-1010``), and the stage stopped with that error after 20 % of the iteration. Every one
+  of them starts at an SRAM pin edge (x 138.81, 804.05, 1221.6, 1460.73, 2125.97 and 2542.08 um
+  on R11's floorplan) or at a port (x 0.48 or y 0.42 um); the database holds them as a path
+  with an extended first point followed by a new path (read with ``odb.dbWireDecoder`` on
+  ``prdata[9]``), which the router reads as one diagonal segment. The routing stage's own
+  antenna rounds, in the session that routed them, never met these.
+* The ECO stage now also routes again every net on an SRAM pin or a port (3,062 more nets on
+  R14). R14's ECO runs with it.
