@@ -1,5 +1,5 @@
-R14 routed, the ECO stage, and R15: estimates at the corners' RC, and wide tree nets
-===================================================================================
+R14 routed and signed off before the ECO, the ECO stage, R15 and R16: estimates at the corners' RC
+==================================================================================================
 
 R14's detailed route (``build/c14``, flow commit 88e57fa, 11 threads)
 ----------------------------------------------------------------------
@@ -20,6 +20,68 @@ On the parasitics extracted by the ECO stage (OpenRCX, 111 %) the routed block h
 path is an SRAM address: ``u_memory.g_bank[1].u_bank.frame_slot[0]_reg`` to bank 1's
 ``A_ADDR[0]``, through an ``a221oi_1`` and a ``nand4_1`` that drive 0.166 and 0.112 pF of
 routed wire with 3.2 and 2.3 ns slews.
+
+R14's ECO stage (``build/c14``, flow commit fbfa533, 11 threads)
+---------------------------------------------------------------
+
+Repair on the extracted parasitics: 263 buffers and 7 resized cells for slew, capacitance and
+fanout; 879 cells upsized and 289 pin swaps for setup (-1.658 to -1.416 ns on the repair's
+figures, the worst endpoint bank 1's ``A_ADDR``); 349 hold buffers. 10,034 nets were to be
+routed again (3,062 of them for being on SRAM pins or ports), 9,361 of them lost their wires,
+and the incremental global route rerouted 3,253 nets and ended at once with 37 overflow. No
+``DRT-1010`` followed. But the detailed router's first iteration reported 500,315 violations at
+30 % of its work, where R14's first detailed route had 13,247 at the same point, and it
+advanced 10 % in about ten minutes. The stage was stopped. On a fresh read of R14's
+``5_route.odb``, ``drt::check_drc`` found no violation in two 200 x 200 um boxes (one in the
+south logic, one on the west port edge), so the router does read the saved wires. The cause is
+not found. Two differences from the routing stage's antenna rounds, which reroute incrementally
+without such counts, are open leads: the ECO runs the router with the fill cells out and before
+``global_connect`` has tied the new cells' supply pins, and it reroutes about eight times as
+many nets, spread over the whole core.
+
+R14's sign-off without the ECO (``build/c14e``, commit 1a11284)
+--------------------------------------------------------------
+
+``build/c14e`` takes R14's ``5_route.odb`` as its ``5_1_eco.odb`` and runs the final stage
+(with the kit's SRAM view restored: 64 band rectangles back in the macro, 512 block obstructions
+removed) and the GDS. This skips the ECO stage, which departs from the flow.
+``signoff run signoff/mbf_tile.toml --release -D build=build/c14e/mbf_tile`` took 38 minutes
+(verdict lines in ``runs/r14-signoff.txt``):
+
+* SIGNOFF FAIL, 23 checks passed. LVS, DRC on the kit's main rules, static IR drop, routing,
+  antennas, gate-level simulation (24 of 24), equivalence, crossings and the port budgets pass.
+* macros, drc and exceptions fail only because their pending rows no longer fail: the restored
+  SRAM view matches the kit's LEF, NW.b1 is clean with the groups 3.66 um apart, and the scan_en
+  exceptions are out of sign-off's function mode. The rows are removed.
+* slack: setup -1.650 ns on 988 of 38,100 endpoints (bank 1's ``A_ADDR[0]``); hold in function
+  mode passes, and scan shift misses by 0.045 ns on one endpoint (``scan_in[5]`` to bank 1's
+  arbiter).
+* clocks: clock-pin slew at the typical corner 164.1 ps on 2 of 18,654 pins (R11d: 223.4 ps on 24).
+* electrical: 212 pins over in slew and 209 in capacitance at the slow corner.
+* record: ``runs/signoff.csv`` still holds R1's figures.
+* The kit's extra DRC rules were not run: the release mode skips them above 10,000 cells.
+
+``make clock-targets`` on the same database: at the slow corner the latest clk_core sink is at
+2.756 ns against 2.7 (R11d: 3.146), skew 0.479 ns (R11d: 0.788), and every SRAM lead is within
+0.15 ns of plan (banks 0 to 7: 0.845 to 0.919 ns, plan 0.90); 12 of 13 targets pass. The fast
+corner passes all 13. Hold buffers are 1.538 % of the cell area. The floorplan check passes on
+the final DEF (``make floorplan-final``).
+
+R16 (``build/c16``, flow commit 2652437): R15's placement with R14's tree and the per-corner RC
+--------------------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   tree:          skew trim latest 2.309 ns, 928 trim buffers; register mean 2.104 ns slow;
+                  SRAM lead 0.867 ns slow, 0.382 ns fast
+   global route:  overflow 0; setup -1.806 ns before repair, -0.704 ns (TNS -13.6 ns) after;
+                  hold +0.048 ns; area 3,000,052 um2
+
+Its worst path at global route runs through 25 ``rebuffer`` buf_1 cells in series (3.4 ns),
+from ``counter_clear_reg`` to ``u_counters.count[20]_reg``: the timing repair after global
+route strings a rebuffer chain, which ``remove_rebuffer_chains`` removes only before the
+incremental route starts. R16 is the global route for the next detailed route once that chain
+is dealt with.
 
 Routed clock latency (R11d)
 ---------------------------

@@ -229,7 +229,7 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 2,975,538
    * - R14
      - 15eb732
-     - R13's placement with an SRAM clock arm per pair (``build/c14``, flow commit cc3be6e), global route; detailed route at flow commit 88e57fa, then the ECO stage
+     - R13's placement with an SRAM clock arm per pair (``build/c14``, flow commit cc3be6e), global route; detailed route at flow commit 88e57fa; the ECO stage stopped; final and sign-off without it (``build/c14e``)
      - 90,738
      - -0.118 (global route), -1.658 (routed, extracted)
      - -1.6 (global route), -446 (routed, extracted)
@@ -251,12 +251,12 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 15eb732
      - R15's placement, tree without the split (``build/c16``, flow commit 2652437), through global route
      - 90,738
-     - see record
-     - see record
-     - see record
-     - see record
+     - -0.704 (global route)
+     - -13.6 (global route)
+     - +0.048 func (global route)
+     - 0
      - not run
-     - see record
+     - 3,000,052
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -297,4 +297,4 @@ Records
 * R6 to R10: upright SRAM groups. Channel width alone leaves the channels full of unrelated logic (R6); regions for the bank logic in channels as wide as the core allows bring the probe overflow to 1,608 (R7).
 * R11: Metal5 capacity over the banks. The bank supply vias and a Metal4 band in the SRAM's view left global routing no Metal5 across the banks. R11d: the first detailed route on this floorplan to end with no violation.
 * R13 and R14: bank pin edges on the Metal2 tracks, and an arm of the SRAM clock branch for each pair.
-* R14 routed, the ECO stage, R15 and R16: why routed clock latency exceeds the estimates, estimates at the corners' RC, a wide-net split that failed, and an ECO stage that ends.
+* R14 routed and signed off before the ECO, the ECO stage, R15 and R16: R14's sign-off (23 checks pass, DRC main rules and LVS clean), an ECO whose reroute did not converge, why routed clock latency exceeded the estimates, estimates at the corners' RC, and a wide-net split that failed.
