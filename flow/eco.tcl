@@ -130,7 +130,16 @@ puts "eco: [llength $dirty] nets to route again, $rerouted of them lose their wi
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/congestion_eco.rpt -verbose
 
+# DETAILED ROUTE
+# Each detailed route runs as the routing stage's antenna rounds do, which reroute
+# incrementally: fill cells in place and every cell tied to the supplies. R14's ECO (flow
+# commit fbfa533) ran the router with the fill out and before global_connect, and its first
+# iteration reported 500,315 violations at 30 % of its work; whether these two differences
+# caused that has not been tried.
 proc route {round} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
   detailed_route -output_drc $::reports/route_drc_eco_$round.rpt -or_seed 1 -verbose 1 \
     -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) -drc_report_iter_step 1
 }
@@ -138,18 +147,16 @@ route 0
 
 # ANTENNAS
 # New buffers and rerouted nets can break the ratios again; the same rounds as after the first
-# detailed route.
+# detailed route. A diode needs a free site, so the fill comes out for each round.
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   set violations [check_antennas -report_file $reports/route_antennas_eco_[expr {$round - 1}].txt]
   puts "eco antenna round $round: $violations nets over the ratio"
   if {!$violations} break
+  remove_fillers
   repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   detailed_placement
   route $round
 }
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
 check_antennas -report_file $reports/route_antennas_eco.txt
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
