@@ -38,6 +38,8 @@ not found. Two differences from the routing stage's antenna rounds, which rerout
 without such counts, are open leads: the ECO runs the router with the fill cells out and before
 ``global_connect`` has tied the new cells' supply pins, and it reroutes about eight times as
 many nets, spread over the whole core.
+Flow commit 117fe30 makes each of the ECO's detailed routes run as the antenna rounds do, with
+the fill in place and ``global_connect`` before it. It has not been run.
 
 R14's sign-off without the ECO (``build/c14e``, commit 1a11284)
 --------------------------------------------------------------

@@ -54,7 +54,7 @@ Closed:
 
 Open (each sign-off miss in `signoff/pending` with its figure):
 
-* The ECO stage. Its incremental global route now ends (bounded iterations, on the stage's routing resources), and nets on SRAM pins and ports are routed again, since the detailed router cannot read their pin-access extensions back. On R14 its reroute reported 500,315 violations at 30 % of the first iteration and was stopped; the cause is not found.
+* The ECO stage. Its incremental global route now ends (bounded iterations, on the stage's routing resources), and nets on SRAM pins and ports are routed again, since the detailed router cannot read their pin-access extensions back. On R14 its reroute reported 500,315 violations at 30 % of the first iteration and was stopped; the cause is not found. The stage now routes with the fill in place and every cell tied to the supplies, as the routing stage's antenna rounds do; that has not been run.
 * Routed timing on R14 before the ECO: setup -1.650 ns (SRAM address paths whose small gates drive long routed wires), scan-shift hold -0.045 ns on one endpoint, 212 slew and 209 capacitance pins over at the slow corner, and clock-pin slew 164.1 ps on two pins.
 * clk_core insertion: 2.756 ns at the slow corner against 2.7 (R14). The routed latency ran past the tree's estimates because those were at nominal RC and one tree level routes round the bank columns (record R14 routed, section Routed clock latency); the estimates now take the corners' RC.
 * R16, the next global route on the current flow, has setup -0.704 ns through a 25-cell rebuffer chain that the repair after global route strings; it has not been routed.
