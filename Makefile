@@ -86,7 +86,7 @@ $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
 	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_THREADS DETAIL_ROUTE_END_ITER)
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_extract.tcl flow/repair.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN FILL_CELLS DETAIL_ROUTE_END_ITER ROUTE_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS)
+	$(call stamp,$< flow/eco.tcl flow/eco_extract.tcl flow/repair.tcl flow/port_buffers.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN FILL_CELLS DETAIL_ROUTE_END_ITER ROUTE_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS)
 
 $(STAMPS)/final: $(BUILD)/5_1_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(SRAM_BAND_LIST) $(TIMING) $(RCX_RULES),SRAM)
@@ -201,7 +201,7 @@ $(REPORTS)/congestion.txt: $(BUILD)/4_1_route_global.odb scripts/congestion_map.
 scan_stitch: $(BUILD)/2_3_scan_stitch.odb
 
 $(STAMPS)/scan_stitch: $(BUILD)/2_place.odb FORCE
-	$(call stamp,$< flow/scan_stitch.tcl $(TIMING),SCAN_CHAINS SIGNAL_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT)
+	$(call stamp,$< flow/scan_stitch.tcl flow/port_buffers.tcl $(TIMING),SCAN_CHAINS SIGNAL_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT)
 
 $(BUILD)/2_3_scan_stitch.odb: $(STAMPS)/scan_stitch
 	@mkdir -p $(LOGS) $(REPORTS)

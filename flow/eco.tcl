@@ -3,6 +3,7 @@ set reports $build/reports
 
 source flow/libs.tcl
 source flow/repair.tcl
+source flow/port_buffers.tcl
 read_db $build/5_route.odb
 source $::env(RC_TCL)
 source flow/clock_wires.tcl
@@ -120,8 +121,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
 
 # REPAIR
-# Slew and capacitance, setup at the slow corner and hold at the fast one in function mode,
-# then hold in scan shift. Cells move only as far as legalization needs. Repair works on the
+# Input ports without a buffer first (flow/port_buffers.tcl), then slew and capacitance, setup
+# at the slow corner and hold at the fast one in function mode, then hold in scan shift. Cells move only as far as legalization needs. Repair works on the
 # extracted parasitics read above; a net that it makes or changes has no extracted figure until
 # the stage extracts again at its end.
 #
@@ -142,6 +143,7 @@ set before [net_states]
 set guides_before [guide_snapshot]
 remove_fillers
 global_route -start_incremental
+buffer_bare_inputs eco
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -194,6 +194,10 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   [$buffer findITerm X] connect $out_net
 }
 
+# PORT BUFFERS
+source flow/port_buffers.tcl
+buffer_bare_inputs scan
+
 # REPAIR AND LEGALIZATION
 # Every SE pin joins one net, and an SI pin takes about 950 Q nets past Liberty's fanout limit
 # of 8. Setup is repaired after the clock tree, with real clock arrivals. A setup repair here
