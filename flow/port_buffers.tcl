@@ -2,10 +2,12 @@
 # buffer_ports runs before scan stitching, when the scan_in ports drive nothing, so it leaves
 # them without a buffer; the chains are then stitched straight to the ports. On R14 sign-off's
 # electrical check found scan_in[0], [1], [5] and [7] meeting logic with no buffer between.
-# Every signal input port whose net reaches a pin other than a buffer input gets one buffer,
-# sg13g2_buf_1 as buffer_ports uses, placed inside the core next to the port; legalization
-# follows in the caller. insert_buffer adds a number to each
-# name. Returns the names of the nets that were buffered.
+# Every signal input port whose net reaches a pin other than the input of a buffer, a delay cell
+# or an antenna diode gets one sg13g2_buf_1 (the cell buffer_ports uses), placed inside the core
+# next to the port; legalization follows in the caller. insert_buffer adds a number to each name.
+# Diodes and delay cells count as no logic: a first version counted them, and on R14's routed
+# database buffered 298 ports that already had a buffer. This one finds the same four ports as
+# sign-off there. Returns the names of the ports that were buffered.
 proc buffer_bare_inputs {prefix} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -18,7 +20,8 @@ proc buffer_bare_inputs {prefix} {
     set bare 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master] && $master ne "sg13g2_antennanp"} {
         set bare 1
       }
     }
