@@ -4,6 +4,7 @@ set reports $build/reports
 source flow/libs.tcl
 source flow/repair.tcl
 source flow/port_buffers.tcl
+source flow/driver_buffers.tcl
 read_db $build/5_route.odb
 source $::env(RC_TCL)
 source flow/clock_wires.tcl
@@ -122,9 +123,11 @@ utl::redirectFileEnd
 
 # REPAIR
 # Input ports without a buffer first (flow/port_buffers.tcl), then slew and capacitance, setup
-# at the slow corner and hold at the fast one in function mode, then hold in scan shift. Cells move only as far as legalization needs. Repair works on the
-# extracted parasitics read above; a net that it makes or changes has no extracted figure until
-# the stage extracts again at its end.
+# at the slow corner by resizing, a buffer after each weak driver still on a failing path
+# (flow/driver_buffers.tcl), hold at the fast corner in function mode, then hold in scan shift.
+# Hold is repaired after the driver buffers, which make their paths faster. Cells move only as
+# far as legalization needs. Repair works on the extracted parasitics read above; a net that it
+# makes or changes has no extracted figure until the stage extracts again at its end.
 #
 # The incremental global route starts from the guides saved with the routed database, on the
 # routing resources of the global route stage, and routes again only the nets that repair
@@ -146,6 +149,7 @@ global_route -start_incremental
 buffer_bare_inputs eco
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal
+buffer_weak_drivers $::env(ECO_DRIVER_BUFFER_DELAY) $::env(ECO_DRIVER_BUFFER_LIMIT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 read_constraints $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -135,6 +135,10 @@ DETAIL_ROUTE_END_ITER := 64
 # Congestion iterations of the ECO stage's incremental global route. What overflow is left goes
 # to the detailed router, which resolves it locally.
 ECO_CONGESTION_ITERATIONS := 10
+# A logic cell on a failing path whose own delay and wire take more than this (ns, slow corner,
+# extracted) gets a buffer after it in the ECO stage; at most ECO_DRIVER_BUFFER_LIMIT of them.
+ECO_DRIVER_BUFFER_DELAY := 0.6
+ECO_DRIVER_BUFFER_LIMIT := 1000
 # Rounds of diode repair and rerouting after the first detailed route.
 ANTENNA_ROUNDS       := 3
 
