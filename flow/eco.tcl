@@ -5,6 +5,7 @@ source flow/libs.tcl
 source flow/repair.tcl
 source flow/port_buffers.tcl
 source flow/driver_buffers.tcl
+source flow/guides.tcl
 read_db $build/5_route.odb
 source $::env(RC_TCL)
 source flow/clock_wires.tcl
@@ -48,64 +49,6 @@ proc net_states {} {
     dict set states [$net getName] [lsort $state]
   }
   return $states
-}
-
-# SAVED GUIDES
-# The incremental global route rewrites the saved guides of nets that it does not route again.
-# On R14's routed database a start and an end of the incremental route with nothing changed
-# left 36,485 nets with other guides on the same boxes: 32,679 lost the connected-to-pin flag of
-# a pin guide, and 3,806 lost a guide layer (a net within one routing cell kept two Metal1
-# guides and no Metal2 one, and Metal1 carries no signal routing here).
-# Every guide's layer, via layer, box and flags are therefore kept before the incremental route,
-# and a net whose guides cover the same boxes afterwards gets its own guides back. A net that the
-# router routed again covers other boxes and keeps its new guides.
-proc guide_records {net} {
-  set records {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend records [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  return [lsort $records]
-}
-proc guide_boxes {records} {
-  return [lsort -unique [lmap record $records {lrange $record 2 5}]]
-}
-proc guide_snapshot {} {
-  set snapshot [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    dict set snapshot [$net getName] [guide_records $net]
-  }
-  return $snapshot
-}
-proc restore_guides {snapshot} {
-  set restored 0
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![dict exists $snapshot $name]} continue
-    set old [dict get $snapshot $name]
-    set new [guide_records $net]
-    if {$old eq $new} continue
-    if {[guide_boxes $old] ne [guide_boxes $new]} {
-      incr kept
-      continue
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach record $old {
-      lassign $record layer via x1 y1 x2 y2 congested term jumper
-      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $guide setIsConnectedToTerm $term
-      $guide setIsJumper $jumper
-    }
-    if {[guide_records $net] ne $old} {
-      error "eco: the guides of net $name could not be restored"
-    }
-    incr restored
-  }
-  puts "eco: $restored nets get their saved guides back; $kept nets routed again keep their new guides"
 }
 
 file mkdir $reports
@@ -206,10 +149,12 @@ restore_guides $guides_before
 # The router must not run in a session that has extracted the routed database: on R14 that
 # alone made it stop on wires it read as non-orthogonal (DRT-1010), and the ECO's reroute
 # flooded (500,315 violations at 30 % of its first iteration). Hence flow/eco_extract.tcl.
+# Congestion marks come off the guides first (flow/guides.tcl).
 proc route {round} {
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
+  clear_guide_congestion
   detailed_route -output_drc $::reports/route_drc_eco_$round.rpt -or_seed 1 -verbose 1 \
     -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) -drc_report_iter_step 1
 }
