@@ -86,7 +86,7 @@ $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
 	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_THREADS DETAIL_ROUTE_END_ITER)
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_extract.tcl flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN FILL_CELLS DETAIL_ROUTE_END_ITER ROUTE_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS)
+	$(call stamp,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS SETUP_SLACK_MARGIN TNS_END_PERCENT HOLD_SLACK_MARGIN FILL_CELLS DETAIL_ROUTE_END_ITER ROUTE_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS)
 
 $(STAMPS)/final: $(BUILD)/5_1_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(SRAM_BAND_LIST) $(TIMING) $(RCX_RULES),SRAM)
@@ -153,10 +153,12 @@ $(BUILD)/4_1_route_global.odb: $(STAMPS)/route_global
 $(BUILD)/5_route.odb: $(STAMPS)/route_detail
 	$(call openroad_stage,flow/route_detail.tcl,route_detail,$(ROUTE_THREADS))
 
-# The ECO repairs what is left on extracted parasitics and reroutes the nets it touches.
+# The ECO repairs what is left on extracted parasitics and reroutes the nets it touches. Three
+# sessions: extraction of the routed database, the ECO, and extraction of the ECO's database.
 $(BUILD)/5_1_eco.odb: $(STAMPS)/eco
 	$(call openroad_stage,flow/eco_extract.tcl,eco_extract)
 	$(call openroad_stage,flow/eco.tcl,eco,$(ROUTE_THREADS))
+	$(call openroad_stage,flow/eco_report.tcl,eco_report)
 
 # final.def, final.v, final.lef and the SPEF of each corner come with the database.
 $(BUILD)/final.odb: $(STAMPS)/final

@@ -16,19 +16,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The same extraction as the final stage, so that repair starts from the figures sign-off sees.
-# Before the repair they come from flow/eco_extract.tcl, in a session of its own; this one
-# extracts only after its last detailed route.
-proc extract_corners {} {
-  foreach {corner factor} $::rc_corner_factors {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef $::build/eco_$corner.spef
-    read_spef -corner $corner $::build/eco_$corner.spef
-  }
-}
-
+# They come from flow/eco_extract.tcl, in a session of its own; this session never extracts.
+# After the stage, flow/eco_report.tcl extracts the new database in another.
 proc slack_line {label} {
   puts [format "%s: setup WNS slow %.3f ns, TNS %.3f ns; hold WNS fast %.3f ns, slow %.3f ns" $label \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
@@ -70,7 +59,7 @@ utl::redirectFileEnd
 # (flow/driver_buffers.tcl), hold at the fast corner in function mode, then hold in scan shift.
 # Hold is repaired after the driver buffers, which make their paths faster. Cells move only as
 # far as legalization needs. Repair works on the extracted parasitics read above; a net that it
-# makes or changes has no extracted figure until the stage extracts again at its end.
+# makes or changes has no extracted figure until flow/eco_report.tcl extracts the stage's database.
 #
 # The incremental global route starts from the guides saved with the routed database, on the
 # routing resources of the global route stage, and routes again only the nets that repair
@@ -177,15 +166,10 @@ if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }
 
-read_constraints $::env(FUNC_SDC)
-extract_corners
-slack_line "after ECO, func"
-utl::redirectFileBegin $reports/eco_after.txt
-slack_line "after ECO, func"
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -corner fast -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-utl::redirectFileEnd
-report_design_area
-
+# The database is written before any extraction, which drops the router's patches (as in the
+# final stage). The slack after the ECO is measured by flow/eco_report.tcl, in a session of its
+# own on the database as written. On R14's ECO (build/c14b) the extraction in this session, after
+# its detailed routes, read -13.318 ns of setup slack, and the database was written after it;
+# that database was lost before it was read again, so whether the figure came from the repair or
+# from extracting in the router's session is not known.
 write_db $build/5_1_eco.odb

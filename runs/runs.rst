@@ -267,6 +267,26 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 0
      - not run
      - 3,000,858
+   * - R18
+     - 15eb732
+     - R16's placement, scan chains stitched with a buffer on every ``scan_in`` port, then tree and global route on the flow of R17 (``build/c18``, flow commit 056fece, four threads), through global route; the second session removed 112 rebuffer chain cells
+     - 90,738
+     - -0.339 (global route)
+     - -0.9 (global route)
+     - +0.050 func (global route)
+     - 0
+     - not run
+     - 3,000,918
+   * - R19
+     - 15eb732
+     - Every stage from a clean checkout at flow commit 92b3142 (``build/c19``, eight threads, 11 for the router), after the machine that held R14 and R18 was replaced; through global route in 75 minutes, with R18's figures to the last digit; detailed route started, not finished in its session
+     - 90,738
+     - -0.339 (global route)
+     - -0.9 (global route)
+     - +0.050 func (global route)
+     - 0
+     - not finished
+     - 3,000,918
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -309,3 +329,4 @@ Records
 * R13 and R14: bank pin edges on the Metal2 tracks, and an arm of the SRAM clock branch for each pair.
 * R14 routed and signed off before the ECO, the ECO stage, R15 and R16: R14's sign-off (23 checks pass, DRC main rules and LVS clean), an ECO whose reroute did not converge, why routed clock latency exceeded the estimates, estimates at the corners' RC, and a wide-net split that failed.
 * The ECO stage's reroute on R14, and R17's global route without rebuffer chains: the ECO's first detailed-route iteration floods (1.9 million violations) with the fill in place and with the saved guides put back; a fresh read and a reroute of the SRAM and port nets alone leave the router clean or nearly so; an incremental route with nothing changed rewrites 36,485 nets' guides; extracting the routed database in the router's session is what breaks it; the rebuffer chains are removed in a second session of the global route stage.
+* The ECO stage through on R14, driver buffers, and R18's global route (with R19): the ECO's reroute converges once the routed database is extracted in a session of its own, the antenna rounds converge once the congestion marks come off the guides, and the ECO's own extraction then reads -13.318 ns, whose cause was not found before the database was lost; a buffer after each weak driver; R18 and R19 at -0.339 ns after global route.

@@ -6,11 +6,11 @@
 
 Run R14's routed database: the eight SRAMs stand upright against the north edge in facing pairs, subaperture A in the west corner and B in the east, each channel holding its pair's bank logic and opening south onto the lanes, the request pass and the sample capture (implementation plan, section Floorplan).
 
-**Status: not signed off; release 1.0 is not made.** Run R14 routes with no router violation and no antenna net on the current floorplan. `signoff run --release` on its database, made final without the ECO stage, ends SIGNOFF FAIL with 23 checks passed: LVS, DRC on the kit's main rules, static IR drop, routing, antennas, gate-level simulation, equivalence and the SRAM view pass; setup, one scan-shift hold path, electrical limits (with four `scan_in` ports that meet logic unbuffered), two clock pins' slew and the run record fail. The ECO stage that should repair them on the routed database floods its detailed route on R14 (about 1.9 million violations after the first iteration) and was stopped. Every miss stands in `signoff/pending`. The hand-off views, the skew schedule and the integration notes are built from R14's final database, and `doc/release.rst` says what they are and what was not run.
+**Status: not signed off; release 1.0 is not made.** Run R14 routes with no router violation and no antenna net on the current floorplan. `signoff run --release` on its database, made final without the ECO stage, ends SIGNOFF FAIL with 23 checks passed: LVS, DRC on the kit's main rules, static IR drop, routing, antennas, gate-level simulation, equivalence and the SRAM view pass; setup, one scan-shift hold path, electrical limits (with four `scan_in` ports that meet logic unbuffered), two clock pins' slew and the run record fail. The ECO stage that should repair them on the routed database now reroutes R14 to zero violations through its antenna rounds, but the extraction at its end read setup -13.318 ns, and the cause was not found before the machine and every database on it were replaced. Run R19 rebuilt every stage from a clean checkout to global route with R18's figures (-0.339 ns); its detailed route did not finish in its session. Every miss stands in `signoff/pending`. The hand-off views, the skew schedule and the integration notes are built from R14's final database, and `doc/release.rst` says what they are and what was not run.
 
 ## Targets and results
 
-Figures name their run. Bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants` on RTL 15eb732 (run S1). Routed figures come from run R14: the detailed route of R14's global route in `build/c14` (flow commit 88e57fa, RTL 15eb732), made final without the ECO stage in `build/c14e`, and judged by `signoff run signoff/mbf_tile.toml -D build=build/c14e/mbf_tile --release` and `make clock-targets` at commit 1a11284 (record R14 routed, sections R14's detailed route and R14's sign-off without the ECO; verdict lines in `runs/r14-signoff.txt`). R17 figures are estimates on global-route parasitics at the corners' RC (`build/c17`, flow commit 5d65c80, record on the ECO stage's reroute and R17). View, scan-shift and feed-point figures come from R14's final database at commits 078a530 and 5d65c80.
+Figures name their run. Bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants` on RTL 15eb732 (run S1). Routed figures come from run R14: the detailed route of R14's global route in `build/c14` (flow commit 88e57fa, RTL 15eb732), made final without the ECO stage in `build/c14e`, and judged by `signoff run signoff/mbf_tile.toml -D build=build/c14e/mbf_tile --release` and `make clock-targets` at commit 1a11284 (record R14 routed, sections R14's detailed route and R14's sign-off without the ECO; verdict lines in `runs/r14-signoff.txt`). R17, R18 and R19 figures are estimates on global-route parasitics at the corners' RC (`build/c17`, flow commit 5d65c80; `build/c18`, flow commit 056fece; `build/c19`, flow commit 92b3142; records on the ECO stage's reroute and R17, and on the ECO stage through on R14 and R18). The ECO figures of R14 come from `build/c14` and `build/c14b` at flow commits 056fece and 92b3142 (same record). View, scan-shift and feed-point figures come from R14's final database at commits 078a530 and 5d65c80.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -22,13 +22,13 @@ Figures name their run. Bench, coverage and mutant figures come from `signoff ru
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants (S1, R14) |
 | Cells after synthesis | planned size 66,000, 1.5 times allowed | 90,738 | synthesis; signoff size passes (R14) |
 | Outline and utilization | 53 %, 1.6:1, long edge south | 53.00 %, die 2683.20 x 1697.22 um | floorplan (R13, R14); `make floorplan-final` passes (R14) |
-| Global-route overflow | none | 0 (R14, R17) | route logs |
+| Global-route overflow | none | 0 (R14, R17, R18, R19) | route logs |
 | Detailed route | zero violations | 0 after 17 iterations and three antenna rounds (R14) | route log; signoff routing passes |
 | Antennas | none | 0 nets | signoff antenna passes (R14) |
-| Setup, slow corner, extracted | no negative slack | -1.650 ns, 988 endpoints, before the ECO stage (R14); -0.399 ns at global route (R17) | signoff slack |
+| Setup, slow corner, extracted | no negative slack | -1.650 ns, 988 endpoints, before the ECO stage (R14); -13.318 ns read by the ECO stage's own extraction after it (R14, `build/c14b`, cause not found); -0.339 ns at global route (R18, R19) | signoff slack |
 | Hold, both modes | no negative slack | function passes; scan shift -0.045 ns on 1 endpoint (R14) | signoff slack |
 | Slew and capacitance | none over | 212 pins over in slew, 209 in capacitance at the slow corner (R14) | signoff electrical |
-| Port buffers | every port buffered | 4 `scan_in` ports unbuffered (R14) | signoff electrical |
+| Port buffers | every port buffered | 4 `scan_in` ports unbuffered (R14); the flow now buffers all 8 at scan stitching (R19 log), not yet judged by sign-off | signoff electrical |
 | Scan shift, final netlist | every chain | 8 of 8 chains (R14) | `make scan_sim_final` |
 | Clock-pin slew, typical corner | 150 ps | 164.1 ps on 2 pins (R14) | signoff clocks |
 | clk_core insertion, every sink | 2.7 ns or less | 2.756 ns slow, passes fast (R14) | `make clock-targets` |
@@ -54,17 +54,20 @@ Closed:
 * Hand-off views (`make views`) with a standalone SDC per mode and an abstract LEF with the antenna areas of every signal pin, built from R14's final database at commit 078a530: the standalone SDC gives the project's port slacks within 3.1 ps, and every view reads back. The skew schedule (`make skew-schedule`) and the integration notes carry R14's figures.
 * On R14's final netlist and grid the scan shift passes through all eight chains (`make scan_sim_final`) and the committed supply feed points match (`make power-sources-check`), both at commit 5d65c80.
 * The global route stage removes the rebuffer chains that its repair strings, in a second session (R17: -0.399 ns at global route, against R16's -0.704 ns through a 25-cell chain).
+* The committed flow rebuilds the global-route database from a clean checkout: R19 (eight threads) gave R18's figures to the last digit (-0.339 ns, hold +0.050 ns, overflow 0, 3,000,918 um2) in 75 minutes.
+* The ECO stage's detailed route converges on R14 once the routed database is extracted in a session of its own (`build/c14`: 13,149 violations at 30 % of the first iteration, where the runs that extracted in the router's session had about 500,000, then down to 0), and its antenna rounds converge once the congestion marks come off the guides before each detailed route (`build/c14b`: 153 nets, then 7, then none, each round routed to 0 violations).
 
 Open (each sign-off miss in `signoff/pending` with its figure):
 
-* The ECO stage. On R14 its first detailed-route iteration floods (500,315 violations at 30 %, 1,938,484 after the iteration). Diagnostics found the cause: extracting the routed database with OpenRCX in the same session as the router. With only the extraction and nothing else changed, the router stops on 66 non-orthogonal wires at SRAM pins and ports (DRT-1010), while moved cells, inserted buffers and the incremental global route without extraction leave it clean. The stage now extracts in a session of its own and only reads the SPEF; that has not yet been run through a whole ECO. The incremental global route also rewrites the guides of nets that it does not route again (36,485 on R14), and the stage puts them back.
+* The ECO stage's result. On R14 (`build/c14b`) it repaired by resizing (52 endpoints left on its own figures), put a buffer after 12 weak drivers, rerouted to zero violations, and then its own extraction, in the router's session, read setup -13.318 ns (TNS -2,604 ns) with hold met. The worst path was not read before the machine was replaced, so the cause is not known. The stage now writes its database before any extraction and measures it in a session of its own (`flow/eco_report.tcl`); that has not been run. A check of the driver buffers on R19's global-route database stopped in `insert_buffer` itself (a crash in the detailed placer without a prior legalization, then GRT-0183 in the router's incremental update), so it says nothing about the ECO.
+* Setup repair on extracted parasitics cannot insert buffers (RSZ-0075, every rebuffering fails), which is why the stage buffers weak drivers itself; how much that gains is not measured.
 * Routed timing on R14 before the ECO: setup -1.650 ns (SRAM address paths whose small gates drive long routed wires), scan-shift hold -0.045 ns on one endpoint, 212 slew and 209 capacitance pins over at the slow corner, and clock-pin slew 164.1 ps on two pins.
 * clk_core insertion: 2.756 ns at the slow corner against 2.7 (R14). The routed latency ran past the tree's estimates because those were at nominal RC and one tree level routes round the bank columns (record R14 routed, section Routed clock latency); the estimates now take the corners' RC.
-* R17, the next global route on the current flow, has setup -0.399 ns (20 endpoints, the worst across the core into bank 0's and bank 1's arbiters with 0.38 ns of clock skew against it), beyond the 0.1 ns that detailed routing should start from; it has not been routed.
-* Four `scan_in` ports meet logic with no buffer between them (sign-off's electrical check on R14): the chains are stitched to the ports after the ports are buffered, and only the ports that shift repair gave a hold delay cell have one.
+* R18 and R19, the global route of the current flow, have setup -0.339 ns (TNS -0.888 ns), beyond the 0.1 ns that detailed routing should start from; the worst path starts at a request pass `sdfrbpq_1` driving 0.165 pF into bank 5's arbiter. R19's detailed route was started anyway, since the ECO stage is where the remaining misses are to be repaired, and did not finish in its session.
+* Four `scan_in` ports meet logic with no buffer between them (sign-off's electrical check on R14): the chains were stitched to the ports after the ports were buffered. Scan stitching now buffers every bare input port (all eight `scan_in` ports in R19's log), and the ECO stage does it again after its repairs; no sign-off run has judged it yet.
 * DRC: the kit's extra rules have not been run on a routed database of this floorplan (the release mode skips them above 10,000 cells).
 * `runs/signoff.csv` still holds R1's figures, so the record check fails until a whole run with `--record`.
-* Release 1.0: not made, and no commit is tagged. `make signoff` from a clean checkout has not been run: at this flow's speed it does not fit one working session, and the ECO stage does not converge yet.
+* Release 1.0: not made, and no commit is tagged. `make signoff` from a clean checkout has not been run: at this flow's speed it does not fit one working session, and the ECO stage's result on R14 is not understood (see above).
 * Four mutants survive. None of them changes an output for legal inputs: a write-through read of an SRAM that no register takes, an SRAM enable in an idle slot, the commit clear bit that every commit rewrites, and the first stage of the commit request synchronizer without reset, which the minimum reset width hides. The bench may not reach inside the design under sign-off's rules, so no assertion on the internal signal catches them.
 
 ## Tools
@@ -79,7 +82,7 @@ The test command, which `.ci/run` calls:
 
 It runs the unit tests of the project's checks, the bench with coverage and mutants through `signoff`, the four-state check, the reset-use netlist check, and the flow through global placement, which fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check and `signoff run --early` on the placed database.
 
-`make gds` builds every stage from a clean checkout into `build/mbf_tile/`: synthesis, floorplan, pins, scan flops, power grid, placement with a region for each bank channel, scan stitching, clock tree, hold repair in scan shift, global route with repair, antenna diodes and fill, detailed route with antenna rounds, the ECO on extracted parasitics, the final database with its DEF, netlists, abstract LEF and SPEF per corner, and `final.gds`. `make signoff` then runs the whole `signoff run` into `build/mbf_tile/signoff/full` and the project's own checks (`make project-checks`): the clock, skew-schedule and hold-buffer targets at both corners on the extracted parasitics, the scan shift through every chain of the final netlist, the floorplan targets on the final DEF, and that the committed supply feed points match the final grid. Each stage reruns only when the content of its inputs or settings changes. The ECO stage does not converge today (see Open), so `make gds` does not get past it; R14's final database was made by copying its routed database in as the ECO stage's output and running the final stage on it.
+`make gds` builds every stage from a clean checkout into `build/mbf_tile/`: synthesis, floorplan, pins, scan flops, power grid, placement with a region for each bank channel, scan stitching, clock tree, hold repair in scan shift, global route with repair, antenna diodes and fill, detailed route with antenna rounds, the ECO on extracted parasitics, the final database with its DEF, netlists, abstract LEF and SPEF per corner, and `final.gds`. `make signoff` then runs the whole `signoff run` into `build/mbf_tile/signoff/full` and the project's own checks (`make project-checks`): the clock, skew-schedule and hold-buffer targets at both corners on the extracted parasitics, the scan shift through every chain of the final netlist, the floorplan targets on the final DEF, and that the committed supply feed points match the final grid. Each stage reruns only when the content of its inputs or settings changes. The ECO stage runs in three sessions (extraction of the routed database, the repair and reroute, extraction of the result); its result on R14 is not understood (see Open), and R14's final database was made by copying its routed database in as the ECO stage's output and running the final stage on it.
 
 ## Layout of the repository
 
