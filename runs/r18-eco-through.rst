@@ -172,3 +172,15 @@ the global-route estimate (-1.625 ns).
   in 3D maze routing) on the new net ``eco_driver_net22408`` and then ``EST-0104``
   (inconsistent parasitics state). Neither happens in the ECO stage, which runs the procedure
   on extracted parasitics after repairs that have set up the placer.
+* With the placement estimate instead (no incremental router in the session), one
+  ``detailed_placement`` first, and the same 1.5 ns of uncertainty: the worst path reads
+  -2.681 ns (-1.395 ns without the uncertainty, since this estimate is not the global
+  route's). The procedure took 8 s and buffered 870 weak drivers; after legalization none of
+  the 870 buffers lies more than 20 um from its driver. With the uncertainty, TNS went from
+  -3,694.2 to -3,123.2 ns and the worst slack stayed at -2.681 ns; without it, from -432.6 to
+  -428.5 ns at the same worst slack. Hold at the fast corner stayed +0.044 ns.
+
+So on an estimate the driver buffers land beside their drivers and make no path worse. E14 does
+not reproduce the ECO's conditions (extracted parasitics, rerouted nets), and it neither
+explains nor rules out the -13.318 ns; the first ECO run with ``flow/eco_report.tcl`` will
+measure the stage's database read afresh.
