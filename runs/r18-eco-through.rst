@@ -153,10 +153,20 @@ placement and ran at four threads: -1.601 ns after global route, -0.615 ns after
 hold +0.050 ns; overflow 0; area 3,000,918 um2. So R18's placement, tree and global route
 are rebuilt by the committed flow.
 
-Detailed routing of R19 started at 14:13. After iteration 0 it counted 76,499 violations
-and after iteration 1 38,231, with 10.72 m of wire (Metal2 2.99 m, Metal3 3.44 m, Metal4
-2.60 m, Metal5 1.69 m). The session ends before the route can finish, so R19's routed
-database and anything after it are not in this record.
+Detailed routing of R19 started at 14:13, with setup at -0.339 ns rather than within the
+0.1 ns that a route should start from, because the remaining misses are the ECO stage's to
+repair. Violations by iteration, from ``logs/route_detail.log``:
+
+.. code-block:: text
+
+   76,499  38,231  35,647  3,053  721  252  144  97  64  64  25  19  19  0
+
+After iteration 1 the route held 10.72 m of wire (Metal2 2.99 m, Metal3 3.44 m, Metal4
+2.60 m, Metal5 1.69 m). The first antenna check then found 1,173 nets over the ratio, against
+163 on R14's database in the ECO; the repair put in 1,497 diodes and then 8, 2 and 1 more, and
+the reroute of round 1 began at 29,441 violations after its first iteration. The session ends
+before the antenna rounds can finish, so R19's routed database and anything after it are not
+in this record.
 
 E14: the driver buffers on R19's global-route database
 ------------------------------------------------------

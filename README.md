@@ -6,7 +6,7 @@
 
 Run R14's routed database: the eight SRAMs stand upright against the north edge in facing pairs, subaperture A in the west corner and B in the east, each channel holding its pair's bank logic and opening south onto the lanes, the request pass and the sample capture (implementation plan, section Floorplan).
 
-**Status: not signed off; release 1.0 is not made.** Run R14 routes with no router violation and no antenna net on the current floorplan. `signoff run --release` on its database, made final without the ECO stage, ends SIGNOFF FAIL with 23 checks passed: LVS, DRC on the kit's main rules, static IR drop, routing, antennas, gate-level simulation, equivalence and the SRAM view pass; setup, one scan-shift hold path, electrical limits (with four `scan_in` ports that meet logic unbuffered), two clock pins' slew and the run record fail. The ECO stage that should repair them on the routed database now reroutes R14 to zero violations through its antenna rounds, but the extraction at its end read setup -13.318 ns, and the cause was not found before the machine and every database on it were replaced. Run R19 rebuilt every stage from a clean checkout to global route with R18's figures (-0.339 ns); its detailed route did not finish in its session. Every miss stands in `signoff/pending`. The hand-off views, the skew schedule and the integration notes are built from R14's final database, and `doc/release.rst` says what they are and what was not run.
+**Status: not signed off; release 1.0 is not made.** Run R14 routes with no router violation and no antenna net on the current floorplan. `signoff run --release` on its database, made final without the ECO stage, ends SIGNOFF FAIL with 23 checks passed: LVS, DRC on the kit's main rules, static IR drop, routing, antennas, gate-level simulation, equivalence and the SRAM view pass; setup, one scan-shift hold path, electrical limits (with four `scan_in` ports that meet logic unbuffered), two clock pins' slew and the run record fail. The ECO stage that should repair them on the routed database now reroutes R14 to zero violations through its antenna rounds, but the extraction at its end read setup -13.318 ns, and the cause was not found before the machine and every database on it were replaced. Run R19 rebuilt every stage from a clean checkout to global route with R18's figures (-0.339 ns); its detailed route reached zero violations, and its antenna rounds did not finish in their session. Every miss stands in `signoff/pending`. The hand-off views, the skew schedule and the integration notes are built from R14's final database, and `doc/release.rst` says what they are and what was not run.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ Open (each sign-off miss in `signoff/pending` with its figure):
 * Setup repair on extracted parasitics cannot insert buffers (RSZ-0075, every rebuffering fails), which is why the stage buffers weak drivers itself; how much that gains is not measured.
 * Routed timing on R14 before the ECO: setup -1.650 ns (SRAM address paths whose small gates drive long routed wires), scan-shift hold -0.045 ns on one endpoint, 212 slew and 209 capacitance pins over at the slow corner, and clock-pin slew 164.1 ps on two pins.
 * clk_core insertion: 2.756 ns at the slow corner against 2.7 (R14). The routed latency ran past the tree's estimates because those were at nominal RC and one tree level routes round the bank columns (record R14 routed, section Routed clock latency); the estimates now take the corners' RC.
-* R18 and R19, the global route of the current flow, have setup -0.339 ns (TNS -0.888 ns), beyond the 0.1 ns that detailed routing should start from; the worst path starts at a request pass `sdfrbpq_1` driving 0.165 pF into bank 5's arbiter. R19's detailed route was started anyway, since the ECO stage is where the remaining misses are to be repaired, and did not finish in its session.
+* R18 and R19, the global route of the current flow, have setup -0.339 ns (TNS -0.888 ns), beyond the 0.1 ns that detailed routing should start from; the worst path starts at a request pass `sdfrbpq_1` driving 0.165 pF into bank 5's arbiter. R19's detailed route was started anyway, since the ECO stage is where the remaining misses are to be repaired: it reached zero violations after 14 iterations, then 1,173 nets were over the antenna ratio and the first antenna round did not finish in its session.
 * Four `scan_in` ports meet logic with no buffer between them (sign-off's electrical check on R14): the chains were stitched to the ports after the ports were buffered. Scan stitching now buffers every bare input port (all eight `scan_in` ports in R19's log), and the ECO stage does it again after its repairs; no sign-off run has judged it yet.
 * DRC: the kit's extra rules have not been run on a routed database of this floorplan (the release mode skips them above 10,000 cells).
 * `runs/signoff.csv` still holds R1's figures, so the record check fails until a whole run with `--record`.
