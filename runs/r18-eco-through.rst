@@ -162,8 +162,8 @@ repair. Violations by iteration, from ``logs/route_detail.log``:
    76,499  38,231  35,647  3,053  721  252  144  97  64  64  25  19  19  0
 
 After iteration 1 the route held 10.72 m of wire (Metal2 2.99 m, Metal3 3.44 m, Metal4
-2.60 m, Metal5 1.69 m). The first antenna check then found 1,173 nets over the ratio, against
-163 on R14's database in the ECO; the repair put in 1,497 diodes and then 8, 2 and 1 more, and
+2.60 m, Metal5 1.69 m). The first antenna check then found 1,173 nets over the ratio; the
+repair put in 1,497 diodes and then 8, 2 and 1 more, and
 the reroute of round 1 began at 29,441 violations after its first iteration. The session ends
 before the antenna rounds can finish, so R19's routed database and anything after it are not
 in this record.
