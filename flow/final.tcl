@@ -3,7 +3,8 @@ set reports $build/reports
 
 source flow/libs.tcl
 source flow/net_names.tcl
-read_db $build/5_1_eco.odb
+read_db $build/$::env(FINAL_INPUT).odb
+puts "final stage from $::env(FINAL_INPUT).odb"
 rename_nets_named_like_instances
 source $::env(RC_TCL)
 set ::clock_tree_built 1

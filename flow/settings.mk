@@ -141,6 +141,9 @@ ECO_DRIVER_BUFFER_DELAY := 0.6
 ECO_DRIVER_BUFFER_LIMIT := 1000
 # Rounds of diode repair and rerouting after the first detailed route.
 ANTENNA_ROUNDS       := 3
+# The database that the final stage starts from: 5_1_eco, the ECO stage's, for sign-off.
+# FINAL_INPUT=5_route measures the routed database as it is, without the ECO stage.
+FINAL_INPUT         ?= 5_1_eco
 
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.
