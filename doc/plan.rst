@@ -239,7 +239,7 @@ The sizes below come from the synthesis of the frozen RTL (commit 15eb732, run R
 
 The flops are most of the area: window chain and stream registers, spare holds, write buffers, and the steering copies (staging, capture, pending, request, pass, hand-off and lane).
 
-The planned size of the tile is therefore the measured 90,738 cells, not the first estimate of about 33,000. That estimate assumed about 13,000 flops and a far smaller request pass and lane. The tile has 18,654 flops, and most of the difference lies in the per-beam steering copies and the 32 lanes, which the function needs at ``LANES`` = 32. We neither pad nor cut the design to meet the estimate. The specification's bound on synthesis (a planned size of 66,000 cells, of which 1.5 times is allowed) holds the measured count.
+The planned size of the tile is therefore the measured 90,738 cells, not the first estimate of about 33,000. That estimate assumed about 13,000 flops and a far smaller request pass and lane. The tile has 18,654 flops, and most of the difference lies in the per-beam steering copies and the 32 lanes, which the function needs at ``LANES`` = 32. The design is neither padded nor cut to meet the estimate. The specification's bound on synthesis (a planned size of 66,000 cells, of which 1.5 times is allowed) holds the measured count.
 
 Latency budget
 ~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ Release 1.0 is not made, and no commit carries the tag ``v1.0``. The block is no
 Candidate database
 ------------------
 
-The candidate is run R14 (RTL 15eb732). Its detailed route (flow commit 88e57fa, ``build/c14``) ended with no router violation after 17 iterations and three antenna rounds. The ECO stage that follows in the flow did not converge on it (record "The ECO stage's reroute on R14, and R17's global route without rebuffer chains"), so we made R14 final by running the final stage on the routed database as it was (``build/c14e``). This departs from the flow, because ``make gds`` runs the ECO stage, so a clean ``make gds`` does not give this database today.
+The candidate is run R14 (RTL 15eb732). Its detailed route (flow commit 88e57fa, ``build/c14``) ended with no router violation after 17 iterations and three antenna rounds. The ECO stage that follows in the flow did not converge on it (record "The ECO stage's reroute on R14, and R17's global route without rebuffer chains"), so R14's final database was made by running the final stage on the routed database as it was (``build/c14e``). This departed from the flow at the time; the final stage now takes its input from ``FINAL_INPUT`` (``make FINAL_INPUT=5_route gds`` skips the ECO stage), while a plain ``make gds`` runs the ECO stage.
 
 Sign-off
 --------
