@@ -1,0 +1,107 @@
+R20: the current flow routed from a clean checkout, and its sign-off without the ECO stage
+=========================================================================================
+
+R20 rebuilds every stage from a clean checkout on a replaced machine (``build/c20``, RTL
+15eb732, flow commit 48318ee, whose routing stages are those of R19's 92b3142; eight threads,
+11 for the router), then makes the routed database final without the ECO stage
+(``make FINAL_INPUT=5_route gds`` at commit 9baed81) and judges it. The ECO stage was not run:
+the route ended 4 h 48 min into the working session, and the ECO (extraction, repair, reroute,
+antenna rounds, extraction) would not have ended before the session's landing.
+
+Stage times and figures
+-----------------------
+
+From the stage databases' times (``build/c20/mbf_tile``): synthesis to scan stitching 23 min,
+clock tree 26 min, shift hold 2 min, global route 33 min (84 min from the start), detailed
+route 2 h 06 min, antenna rounds 1 h 17 min, final stage 1 min, GDS 4 min.
+
+Global route (``logs/route_global.log``), the same figures as R18 and R19 to the last digit:
+
+.. code-block:: text
+
+   after second timing repair: setup WNS slow -0.339 ns, TNS -0.888 ns; hold WNS fast 0.050 ns, TNS 0.000 ns
+
+Detailed route, violations after each iteration (``logs/route_detail.log``); the first 14 are
+R19's sequence to the last digit:
+
+.. code-block:: text
+
+   route:           76,499  38,231  35,647  3,053  721  252  144  97  64  64  25  19  19  0
+   antenna round 1: 1,173 nets over the ratio; 29,441  3,903  3,241  178  30  1  1  0
+   antenna round 2: 31 nets;  1,597  160  122  1  0
+   antenna round 3: 1 net;    76  11  11  0
+   final check:     0 net violations, 0 pin violations
+
+Wire 10.74 m after the last round, design area 3,009,382 um2 (69 % of the core).
+
+Routed timing without the ECO
+-----------------------------
+
+From the final stage's own report (``reports/final_timing.txt``, extracted, corners at 111 %
+and 89 % of the nominal RC):
+
+.. code-block:: text
+
+   slow: setup WNS -1.811 ns, TNS -102.848 ns; hold WNS 0.056 ns, TNS 0.000 ns
+   fast: setup WNS 3.097 ns, TNS 0.000 ns; hold WNS -0.052 ns, TNS -1.389 ns
+
+The worst setup path runs from ``u_memory.g_bank[2].u_bank.frame_slot[7]_reg`` to
+``g_beam[0].g_subaperture[0].g_lane[1].lane_window_data[3]_reg``. Its last two gates are weak:
+``_092471_`` (``sg13g2_nand3_1``) drives 0.284 pF at a slew of 3.837 ns and takes 2.901 ns, and
+``_092472_`` (``sg13g2_o21ai_1``) takes 2.323 ns. Its launch clock arrives at 2.649 ns. The same
+path read on the global-route estimate of ``4_1_route_global.odb`` (diagnostic E21) had 0.167 pF
+and 2.246 ns of slew on that net (under the 2.51 ns limit, so electrical repair left it), 1.810
+ns in the gate, a launch clock at 2.365 ns, and +0.170 ns of slack. The worst hold path is a
+clock crossing into the transfer registers at the fast corner (``capture_data[173]_reg`` to
+``u_transfer.sample_data[173]_reg``, -0.052 ns); it had +0.050 ns at global route.
+
+Those weak drivers on long routed nets are the ECO stage's target (``flow/driver_buffers.tcl``
+buffers any logic stage over 0.6 ns on a failing path), but the ECO stage did not run on R20.
+
+E22: estimated against extracted wire capacitance
+-------------------------------------------------
+
+A diagnostic outside the flow: every 20th instance's output net, wire capacitance on the
+global-route estimate of ``4_1_route_global.odb`` against the slow corner's extracted SPEF of
+the final database (both at 111 % of nominal), 4,726 driver pins:
+
+.. code-block:: text
+
+   wire cap extracted/estimated, nets over 2 fF estimated: 4169 nets, median 0.749, p10 0.341, p90 1.133
+     estimate 0.002 to 0.01 pF: 2654 nets, median 0.589
+     estimate 0.01 to 0.03 pF:   750 nets, median 0.877
+     estimate 0.03 to 0.08 pF:   569 nets, median 1.033
+     estimate 0.08 to 1 pF:      196 nets, median 1.164
+   total wire cap ratio 1.018 (77.24 pF estimated, 78.64 extracted)
+
+In total the estimate matches the extraction within 2 %, but it overstates short nets and
+understates long ones: nets estimated over 80 fF extract 16 % higher at the median, and the
+worst path's net 70 % higher. So electrical and setup repair at global route leave exactly the
+long nets with too little margin. A slew and capacitance margin in the global-route stage's
+electrical repair, or a correction of the estimate for long nets, is the next change to try;
+neither has been run.
+
+E20: antenna repair on the guides, in a session of its own
+----------------------------------------------------------
+
+To see whether diodes could go in before detailed routing (``GR_ANTENNA_ITERATIONS``), the
+repair was run on a fresh read of R20's global-route database (four threads, beside the
+detailed route). ``repair_antennas`` stopped with ``GRT-0183`` (heap underflow in 3D maze
+routing, net ``_026503_``) before inserting any diode, the same error that stopped E14's
+``insert_buffer`` on a fresh read of R19's. It says nothing about the repair inside the global
+route stage's own session, which has not been run on this floorplan since R11.
+
+Project checks on R20's final database
+--------------------------------------
+
+``make FINAL_INPUT=5_route -k clock-targets scan_sim_final floorplan-final power-sources-check``
+at commit 9baed81:
+
+* clock-targets, slow corner: the latest ``clk_core`` sink at 2.761 ns against 2.7 (FAIL; 2.321
+  ns on the clock-tree stage's estimate in ``reports/cts_summary.txt``); skew 0.404 ns, every
+  SRAM offset within 0.15 ns of plan (-0.905 to -0.985 ns against -0.90), ``clk_smp`` skew
+  0.135 ns, worst ``clk_smp`` to transfer pair 0.236 ns, hold buffers 1.470 % of standard-cell
+  area: pass. Fast corner: every target passes (insertion 1.177 ns).
+* scan_sim_final: SCAN SHIFT PASS, 8 chains.
+* floorplan-final: PASS.
+* power-sources-check: the committed feed points match the final grid.
