@@ -91,6 +91,38 @@ routing, net ``_026503_``) before inserting any diode, the same error that stopp
 ``insert_buffer`` on a fresh read of R19's. It says nothing about the repair inside the global
 route stage's own session, which has not been run on this floorplan since R11.
 
+Sign-off without the ECO stage
+------------------------------
+
+``signoff run signoff/mbf_tile.toml --release -D build=build/c20/mbf_tile --out
+build/c20/mbf_tile/signoff/route -j 11`` at commit 9baed81 (40 min; verdict lines in
+``runs/r20-signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL mbf_tile (not signed off): 26 passed; failed: slack, clocks, electrical, record;
+   not applicable: frozen, rebuilt, levels, faults
+
+* Pass: among the 26, LVS (10 of 10), DRC on the kit's main rules (3 of 3; the release mode
+  leaves out the extra rules above 10,000 cells), routing, antenna, static IR drop, gate-level
+  simulation, equivalence, macros, crossings, and in electrical the port buffer item: every
+  ``scan_in`` port now meets a buffer.
+* Slack: setup -1.757 ns at the slow corner, 276 of 38,095 endpoints, 63.18 ns in all (the path
+  above); hold in function mode -0.030 ns at the fast corner, 21 of 37,400 endpoints
+  (``capture_data[173]_reg`` to ``u_transfer.sample_data[173]_reg``); hold in scan shift
+  -0.048 ns at the fast corner, 31 of 37,521 endpoints (``u_apb.g_beam[12].g_present.focus[9]_reg``
+  to ``u_commit.capture_focus[153]_reg``).
+* Electrical: 197 pins over in slew and 133 in capacitance at the slow corner (worst
+  ``_092472_/B1`` at 3.874 ns against 2.507; ``u_transfer.sample_data[122]_reg/Q`` 389.4 fF
+  against 300); 13 SRAM ``A_DIN`` pins over in slew and 37 pins in capacitance at the typical
+  corner; 2 and 2 at the fast corner.
+* Clocks: clock-pin slew at the typical corner 161.13 ps against 150 ps on 2 of 18,654 pins.
+* Record: ``runs/signoff.csv`` still holds R1's figures.
+
+The function-mode hold miss had no pending row, which is why the verdict is FAIL and not OPEN;
+``signoff/pending`` now lists it with every other miss at R20's figures. Sign-off was not run
+again after that change.
+
 Project checks on R20's final database
 --------------------------------------
 
