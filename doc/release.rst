@@ -8,8 +8,13 @@ Candidate database
 
 The candidate is run R14 (RTL 15eb732). Its detailed route (flow commit 88e57fa, ``build/c14``) ended with no router violation after 17 iterations and three antenna rounds. The ECO stage that follows in the flow did not converge on it (record "The ECO stage's reroute on R14, and R17's global route without rebuffer chains"), so R14's final database was made by running the final stage on the routed database as it was (``build/c14e``). This departed from the flow at the time; the final stage now takes its input from ``FINAL_INPUT`` (``make FINAL_INPUT=5_route gds`` skips the ECO stage), while a plain ``make gds`` runs the ECO stage.
 
-Sign-off
---------
+Newer routed database
+---------------------
+
+Run R20 rebuilt every stage from a clean checkout (flow commit 48318ee) and was made final without the ECO stage (``make FINAL_INPUT=5_route gds`` at commit 9baed81). ``signoff run --release`` on it ended SIGNOFF FAIL with 26 checks passed (LVS, DRC on the kit's main rules, routing, antennas, static IR drop and the port buffer item among them); setup (-1.757 ns), hold in both modes at the fast corner (-0.030 ns on 21 function endpoints, -0.048 ns on 31 scan-shift endpoints), slew and capacitance, two clock pins' slew and the record fail (record R20, ``runs/r20-signoff.txt``). The views below were not rebuilt from R20; they and the figures in the sections below are R14's.
+
+Sign-off (R14)
+--------------
 
 ``signoff run signoff/mbf_tile.toml --release -D build=build/c14e/mbf_tile`` at commit 1a11284 ended SIGNOFF FAIL with 23 checks passed (excerpt in ``runs/r14-signoff.txt``). The release mode leaves out the kit's extra DRC rules above 10,000 cells.
 

@@ -84,7 +84,7 @@ The test command, which `.ci/run` calls:
 
 It runs the unit tests of the project's checks, the bench with coverage and mutants through `signoff`, the four-state check, the reset-use netlist check, and the flow through global placement, which fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check and `signoff run --early` on the placed database.
 
-`make gds` builds every stage from a clean checkout into `build/mbf_tile/`: synthesis, floorplan, pins, scan flops, power grid, placement with a region for each bank channel, scan stitching, clock tree, hold repair in scan shift, global route with repair, antenna diodes and fill, detailed route with antenna rounds, the ECO on extracted parasitics, the final database with its DEF, netlists, abstract LEF and SPEF per corner, and `final.gds`. `make signoff` then runs the whole `signoff run` into `build/mbf_tile/signoff/full` and the project's own checks (`make project-checks`): the clock, skew-schedule and hold-buffer targets at both corners on the extracted parasitics, the scan shift through every chain of the final netlist, the floorplan targets on the final DEF, and that the committed supply feed points match the final grid. Each stage reruns only when the content of its inputs or settings changes. The ECO stage runs in three sessions (extraction of the routed database, the repair and reroute, extraction of the result); its result on R14 is not understood (see Open), and R14's final database was made by copying its routed database in as the ECO stage's output and running the final stage on it.
+`make gds` builds every stage from a clean checkout into `build/mbf_tile/`: synthesis, floorplan, pins, scan flops, power grid, placement with a region for each bank channel, scan stitching, clock tree, hold repair in scan shift, global route with repair, antenna diodes and fill, detailed route with antenna rounds, the ECO on extracted parasitics, the final database with its DEF, netlists, abstract LEF and SPEF per corner, and `final.gds`. `make signoff` then runs the whole `signoff run` into `build/mbf_tile/signoff/full` and the project's own checks (`make project-checks`): the clock, skew-schedule and hold-buffer targets at both corners on the extracted parasitics, the scan shift through every chain of the final netlist, the floorplan targets on the final DEF, and that the committed supply feed points match the final grid. Each stage reruns only when the content of its inputs or settings changes. The ECO stage runs in three sessions (extraction of the routed database, the repair and reroute, extraction of the result); its result on R14 is not understood (see Open). `make FINAL_INPUT=5_route gds` makes the routed database final without the ECO stage, as for R20; R14's final database was made by copying its routed database in as the ECO stage's output.
 
 ## Layout of the repository
 
