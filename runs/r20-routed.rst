@@ -6,7 +6,7 @@ R20 rebuilds every stage from a clean checkout on a replaced machine (``build/c2
 11 for the router), then makes the routed database final without the ECO stage
 (``make FINAL_INPUT=5_route gds`` at commit 9baed81) and judges it. The ECO stage was not run:
 the route ended 4 h 48 min into the working session, and the ECO (extraction, repair, reroute,
-antenna rounds, extraction) would not have ended before the session's landing.
+antenna rounds, extraction) would not have ended within the working session.
 
 Stage times and figures
 -----------------------
