@@ -56,8 +56,10 @@ utl::redirectFileEnd
 
 # REPAIR
 # Slew, capacitance and fanout first, then setup at the slow corner and hold at the fast one,
-# each followed by legalization and a reroute of the nets that moved.
-repair_design
+# each followed by legalization and a reroute of the nets that moved. The electrical repair keeps
+# a margin on slew and capacitance (GR_SLEW_MARGIN, GR_CAP_MARGIN in flow/settings.mk), since the
+# estimate understates the long nets that detailed routing makes.
+repair_design -slew_margin $::env(GR_SLEW_MARGIN) -cap_margin $::env(GR_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

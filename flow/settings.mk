@@ -124,6 +124,15 @@ ANTENNA_RATIO_MARGIN        := 30
 # diodes for over 40 minutes without ending, so the diodes wait for the rounds after detailed
 # routing (ANTENNA_ROUNDS), which repair on the real wires.
 GR_ANTENNA_ITERATIONS       := 0
+# Margin, in percent of each pin's limit, that the global-route stage's electrical repair keeps
+# on slew and capacitance. The estimate understates long nets: on run R20 (diagnostic E22,
+# every 20th output net, 4,726 nets) the nets estimated above 80 fF extracted 16 % higher at the
+# median after detailed routing, while the total agreed within 2 %. R20's worst routed setup
+# path ran through a nand3_1 whose net was 0.167 pF and 2.246 ns of slew on the estimate, under
+# the 2.51 ns limit, and 0.284 pF and 3.84 ns extracted (diagnostic E21). 20 % covers the median
+# error with some room; nets short of 80 fF extract lower than estimated and lose nothing.
+GR_SLEW_MARGIN              := 20
+GR_CAP_MARGIN               := 20
 
 # DETAILED ROUTE
 # The router runs to its own end (64 iterations at most), at a pinned thread count so that a run
