@@ -150,9 +150,12 @@ ECO_DRIVER_BUFFER_DELAY := 0.6
 ECO_DRIVER_BUFFER_LIMIT := 1000
 # Rounds of diode repair and rerouting after the first detailed route.
 ANTENNA_ROUNDS       := 3
-# The database that the final stage starts from: 5_1_eco, the ECO stage's, for sign-off.
-# FINAL_INPUT=5_route measures the routed database as it is, without the ECO stage.
-FINAL_INPUT         ?= 5_1_eco
+# The database that the final stage starts from. The ECO stage made R20 worse (setup -1.811 ns
+# routed, -3.972 ns after it, measured in a session of its own): its electrical repair on
+# extracted parasitics judges the nets it makes without wire (record R20, section The ECO stage
+# on R20). So the final stage takes the routed database (5_route); FINAL_INPUT=5_1_eco takes the
+# ECO stage's, which `make eco` builds on its own.
+FINAL_INPUT         ?= 5_route
 
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.

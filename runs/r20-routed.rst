@@ -137,3 +137,62 @@ at commit 9baed81:
 * scan_sim_final: SCAN SHIFT PASS, 8 chains.
 * floorplan-final: PASS.
 * power-sources-check: the committed feed points match the final grid.
+
+The ECO stage on R20
+--------------------
+
+The ECO stage ran on R20's routed database in the next working session (``make
+BUILD=build/c20/mbf_tile NUM_THREADS=8 ROUTE_THREADS=11 eco`` at commit f2c9906, 2 h 57 min:
+extraction 3 min, repair and reroute with three antenna rounds 2 h 49 min, the extraction of
+the result 5 min). It is the first run of ``flow/eco_report.tcl``, which measures the stage's
+database in a session of its own. The stage made setup worse:
+
+.. code-block:: text
+
+   routed, func:    setup WNS slow -1.811 ns, TNS -102.848 ns; hold WNS fast -0.052 ns, slow 0.056 ns
+   after ECO, func: setup WNS slow -3.972 ns, TNS -2811.473 ns; hold WNS fast 0.014 ns, slow 0.173 ns
+
+   pins over the limit (reports/eco_before.txt, reports/eco_after.txt, slow corner):
+                    slew 184 -> 298   capacitance 124 -> 163   fanout 35 -> 7
+
+What the stage did (``logs/eco.log``): electrical repair put in 168 buffers on 253 nets and
+resized 6 cells; setup repair resized 376 cells (its own figure -0.609 ns, 13 endpoints left);
+13 weak drivers got a buffer; hold repair put in 704 buffers in function mode and 22 in scan
+shift. 9,460 nets were routed again (8,521 lost their wires, 3,064 of them on SRAM pins and
+ports), the detailed route ended with no violation after 17 iterations, and the antenna rounds
+went 145 nets, 7, 1 and left 1 net over the ratio after the third round (``ANTENNA_ROUNDS`` is 3).
+Hold is met at both corners on the new extraction. The -13.318 ns that R14's ECO read in the
+router's session is therefore not an artefact of extracting in that session: measured in a
+session of its own, the stage's database is worse than its input on R20 too.
+
+E23: net capacitance before and after the stage. A diagnostic outside the flow compared each
+net's total capacitance in the stage's input extraction (``eco_slow.spef``) with the one of its
+result (``eco_after_slow.spef``), both at the slow corner:
+
+.. code-block:: text
+
+   nets before 116,310, after 117,217; total over the common nets 2,177.6 pF -> 2,178.6 pF
+   common nets grown by more than 0.02 pF: 374 (largest +0.738 pF, 0.110 -> 0.849 pF)
+   new nets by driver:  wire      109 nets, 105 over 0.1 pF, largest 0.871 pF
+                        fanout     57 nets,  39 over 0.1 pF, largest 0.632 pF
+                        load_slew   2 nets,   2 over 0.1 pF, largest 0.361 pF
+                        hold      726 nets,   1 over 0.1 pF, largest 0.113 pF
+                        others     13 nets,   0 over 0.1 pF
+
+E24: where those nets run (a read of ``5_1_eco.odb``, outside the flow). The electrical repair's
+``wire`` buffers stand at the far end of the nets they split: ``wire22158`` (``sg13g2_buf_1``)
+stands at y = 453.6 um and drives one ``nand2_1`` input at y = 1,496.9 um (1,043 um away, 0.871 pF,
+7 ns of slew), and ``wire22159`` and ``wire22223`` do the same beside it. The stage's log shows
+why: the electrical repair starts with ``EST-0027 no estimated parasitics. Using wire load
+models.`` Repair in this session reads the extracted parasitics of the nets that exist, and a
+net that it makes has no parasitics at all, so a buffer that leaves a millimetre of wire behind
+it looks like a repair. Among the grown common nets, some rerouted nets detour far beyond their
+pins' box: ``net4845`` (a ``buf_1`` and four loads within 10.6 x 189 um) went from 0.043 pF to
+0.421 pF and is on the worst asynchronous path. Why the detailed router took such detours was
+not read.
+
+So the ECO's buffering on extracted parasitics is harmful as built: its new nets are judged
+without wire. R20's ECO database was not signed off. The final stage's default input is
+now the routed database (``FINAL_INPUT`` = ``5_route``) until the stage repairs only what it can
+judge (sizing, hold buffers beside their loads, and driver buffers whose placement is checked);
+that change to the stage has not been made or run.

@@ -6,7 +6,7 @@
 
 Run R20's routed database: the eight SRAMs stand upright against the north edge in facing pairs, subaperture A in the west corner and B in the east, each channel holding its pair's bank logic and opening south onto the lanes, the request pass and the sample capture (implementation plan, section Floorplan).
 
-**Status: not signed off; release 1.0 is not made.** Run R20 rebuilt every stage from a clean checkout (commit 48318ee) and routed to zero router violations and no antenna net. Made final without the ECO stage (`make FINAL_INPUT=5_route gds`) and judged with `signoff run --release` at commit 9baed81, it passes LVS, DRC on the kit's main rules, static IR drop, routing, antennas, gate-level simulation, equivalence, the SRAM view and the port buffer item; setup (-1.757 ns), hold in function mode (-0.030 ns, 21 endpoints) and in scan shift (-0.048 ns, 31 endpoints), slew and capacitance, two clock pins' slew and the run record fail. The ECO stage, which repairs those on extracted parasitics, has not been run on R20 and has not yet produced a database that was measured afresh (on R14 its own extraction read -13.318 ns, cause not found). Every miss stands in `signoff/pending`. The hand-off views, the skew schedule and the integration notes are still built from R14's final database, and `doc/release.rst` says what they are and what was not run.
+**Status: not signed off; release 1.0 is not made.** Run R20 rebuilt every stage from a clean checkout (commit 48318ee) and routed to zero router violations and no antenna net. Made final without the ECO stage (`make FINAL_INPUT=5_route gds`) and judged with `signoff run --release` at commit 9baed81, it passes LVS, DRC on the kit's main rules, static IR drop, routing, antennas, gate-level simulation, equivalence, the SRAM view and the port buffer item; setup (-1.757 ns), hold in function mode (-0.030 ns, 21 endpoints) and in scan shift (-0.048 ns, 31 endpoints), slew and capacitance, two clock pins' slew and the run record fail. The ECO stage, run on R20 and measured in a session of its own, made setup worse (-1.811 ns routed, -3.972 ns after it): its electrical repair on extracted parasitics judges the nets that it makes without wire, so the final stage now takes the routed database. Every miss stands in `signoff/pending`. The hand-off views, the skew schedule and the integration notes are still built from R14's final database, and `doc/release.rst` says what they are and what was not run.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Figures name their run. Bench, coverage and mutant figures come from `signoff ru
 | Global-route overflow | none | 0 (R14, R17 to R20) | route logs |
 | Detailed route | zero violations | 0 after 14 iterations and three antenna rounds (R20) | route log; signoff routing passes (R20) |
 | Antennas | none | 0 nets | signoff antenna passes (R20) |
-| Setup, slow corner, extracted | no negative slack | -1.757 ns, 276 endpoints, without the ECO stage (R20); -13.318 ns read by the ECO stage's own extraction after it (R14, `build/c14b`, cause not found); -0.339 ns at global route (R18 to R20) | signoff slack |
+| Setup, slow corner, extracted | no negative slack | -1.757 ns, 276 endpoints, without the ECO stage (R20); -3.972 ns after the ECO stage, TNS -2,811 ns (R20, `build/c20`, measured in a session of its own); -0.339 ns at global route (R18 to R20) | signoff slack |
 | Hold, both modes | no negative slack | function -0.030 ns on 21 endpoints, scan shift -0.048 ns on 31 endpoints, both at the fast corner, without the ECO stage (R20) | signoff slack |
 | Slew and capacitance | none over | 197 pins over in slew, 133 in capacitance at the slow corner (R20) | signoff electrical |
 | Port buffers | every port buffered | passes (R20) | signoff electrical |
@@ -60,7 +60,7 @@ Closed:
 
 Open (each sign-off miss in `signoff/pending` with its figure):
 
-* The ECO stage's result. On R14 (`build/c14b`) it repaired by resizing (52 endpoints left on its own figures), put a buffer after 12 weak drivers, rerouted to zero violations, and then its own extraction, in the router's session, read setup -13.318 ns (TNS -2,604 ns) with hold met. The worst path was not read before the machine was replaced, so the cause is not known. The stage now writes its database before any extraction and measures it in a session of its own (`flow/eco_report.tcl`); that has not been run. A check of the driver buffers on R19's global-route database stopped in `insert_buffer` itself (a crash in the detailed placer without a prior legalization, then GRT-0183 in the router's incremental update), so it says nothing about the ECO.
+* The ECO stage makes the design worse. On R20 (`build/c20`, commit f2c9906, 2 h 57 min) it buffered 253 nets, resized 382 cells, buffered 13 weak drivers and put in 726 hold buffers, rerouted 9,460 nets to zero violations and left 1 antenna net; measured in a session of its own (`flow/eco_report.tcl`, its first run) setup went from -1.811 ns to -3.972 ns (TNS -2,811 ns), slew pins over from 184 to 298 and capacitance pins from 124 to 163, with hold met at both corners. The cause read (diagnostics E23 and E24, record R20): the electrical repair reads `EST-0027 no estimated parasitics` and judges the nets that it makes without wire, so 105 of its 109 `wire` buffer nets carry over 0.1 pF (a `buf_1` 1,043 um from its only load, 0.871 pF); and 374 rerouted nets grew by over 20 fF, some far beyond their pins' box, for reasons not read. R14's -13.318 ns is thus not an artefact of extracting in the router's session. The final stage now takes the routed database (`FINAL_INPUT` = `5_route`); a stage that repairs only what it can judge on extracted parasitics has not been written.
 * Setup repair on extracted parasitics cannot insert buffers (RSZ-0075, every rebuffering fails), which is why the stage buffers weak drivers itself; how much that gains is not measured.
 * Routed timing on R20 without the ECO stage: setup -1.757 ns on 276 endpoints (weak gates driving long routed nets: the worst, a `nand3_1`, drives 0.284 pF where the global-route estimate had 0.167 pF), hold -0.030 ns on 21 function endpoints (clk_smp to transfer registers) and -0.048 ns on 31 scan-shift endpoints at the fast corner, 197 slew and 133 capacitance pins over at the slow corner, and clock-pin slew 161.13 ps on two pins.
 * The global-route estimate understates long nets: on R20 (diagnostic E22, 4,726 nets) nets estimated over 80 fF extract 16 % higher at the median, while the total wire capacitance agrees within 2 %. A margin in the global-route stage's electrical repair, or a corrected estimate, has not been tried.
@@ -84,7 +84,7 @@ The test command, which `.ci/run` calls:
 
 It runs the unit tests of the project's checks, the bench with coverage and mutants through `signoff`, the four-state check, the reset-use netlist check, and the flow through global placement, which fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan check and `signoff run --early` on the placed database.
 
-`make gds` builds every stage from a clean checkout into `build/mbf_tile/`: synthesis, floorplan, pins, scan flops, power grid, placement with a region for each bank channel, scan stitching, clock tree, hold repair in scan shift, global route with repair, antenna diodes and fill, detailed route with antenna rounds, the ECO on extracted parasitics, the final database with its DEF, netlists, abstract LEF and SPEF per corner, and `final.gds`. `make signoff` then runs the whole `signoff run` into `build/mbf_tile/signoff/full` and the project's own checks (`make project-checks`): the clock, skew-schedule and hold-buffer targets at both corners on the extracted parasitics, the scan shift through every chain of the final netlist, the floorplan targets on the final DEF, and that the committed supply feed points match the final grid. Each stage reruns only when the content of its inputs or settings changes. The ECO stage runs in three sessions (extraction of the routed database, the repair and reroute, extraction of the result); its result on R14 is not understood (see Open). `make FINAL_INPUT=5_route gds` makes the routed database final without the ECO stage, as for R20; R14's final database was made by copying its routed database in as the ECO stage's output.
+`make gds` builds every stage from a clean checkout into `build/mbf_tile/`: synthesis, floorplan, pins, scan flops, power grid, placement with a region for each bank channel, scan stitching, clock tree, hold repair in scan shift, global route with repair, antenna diodes and fill, detailed route with antenna rounds, the final database with its DEF, netlists, abstract LEF and SPEF per corner, and `final.gds`. `make signoff` then runs the whole `signoff run` into `build/mbf_tile/signoff/full` and the project's own checks (`make project-checks`): the clock, skew-schedule and hold-buffer targets at both corners on the extracted parasitics, the scan shift through every chain of the final netlist, the floorplan targets on the final DEF, and that the committed supply feed points match the final grid. Each stage reruns only when the content of its inputs or settings changes. The final stage takes the routed database (`FINAL_INPUT` = `5_route`). `make eco` runs the ECO stage on it in three sessions (extraction of the routed database, the repair and reroute, extraction of the result) and `make FINAL_INPUT=5_1_eco gds` makes its database final; on R20 it made setup worse (see Open). R14's final database was made by copying its routed database in as the ECO stage's output.
 
 ## Layout of the repository
 
