@@ -188,11 +188,23 @@ models.`` Repair in this session reads the extracted parasitics of the nets that
 net that it makes has no parasitics at all, so a buffer that leaves a millimetre of wire behind
 it looks like a repair. Among the grown common nets, some rerouted nets detour far beyond their
 pins' box: ``net4845`` (a ``buf_1`` and four loads within 10.6 x 189 um) went from 0.043 pF to
-0.421 pF and is on the worst asynchronous path. Why the detailed router took such detours was
-not read.
+0.421 pF and is on the worst asynchronous path.
 
-So the ECO's buffering on extracted parasitics is harmful as built: its new nets are judged
-without wire. R20's ECO database was not signed off. The final stage's default input is
+E25: the guides of the nets routed again (guide boxes per net in ``5_route.odb`` and in
+``5_1_eco.odb``, outside the flow). The incremental global route gave 2,664 existing nets other
+guides: 2,129 got more boxes, 521 more than twice as many, 124 more than four times, 19 more
+than eight times; over those nets the boxes went from 35,183 to 54,754. ``net4845`` went from
+15 boxes to 115 although its driver moved 2.4 um, ``net8223`` from 18 to 204 with its pins in
+place, and the SRAM pin net ``_064585_`` (a tie cell to ``A_BM[27]`` of bank 5) from 24 to 155.
+The detailed router follows those guides. The incremental route also counted far less room than
+the global route stage had: its congestion table gives 1,806,708 resources in all and 166,109 on
+Metal2, against 3,404,298 and 667,733 in the global route stage, so it routed the changed nets
+around space that it took as full. Why its resources are so few (the routed wires of the nets
+it keeps, or their guides, counted as blockage) was not read.
+
+So the ECO stage is harmful as built, for two reasons: its buffering on extracted parasitics
+judges the new nets without wire, and its incremental global route sends changed nets on long
+detours. R20's ECO database was not signed off. The final stage's default input is
 now the routed database (``FINAL_INPUT`` = ``5_route``) until the stage repairs only what it can
 judge (sizing, hold buffers beside their loads, and driver buffers whose placement is checked);
 that change to the stage has not been made or run.

@@ -60,7 +60,7 @@ Closed:
 
 Open (each sign-off miss in `signoff/pending` with its figure):
 
-* The ECO stage makes the design worse. On R20 (`build/c20`, commit f2c9906, 2 h 57 min) it buffered 253 nets, resized 382 cells, buffered 13 weak drivers and put in 726 hold buffers, rerouted 9,460 nets to zero violations and left 1 antenna net; measured in a session of its own (`flow/eco_report.tcl`, its first run) setup went from -1.811 ns to -3.972 ns (TNS -2,811 ns), slew pins over from 184 to 298 and capacitance pins from 124 to 163, with hold met at both corners. The cause read (diagnostics E23 and E24, record R20): the electrical repair reads `EST-0027 no estimated parasitics` and judges the nets that it makes without wire, so 105 of its 109 `wire` buffer nets carry over 0.1 pF (a `buf_1` 1,043 um from its only load, 0.871 pF); and 374 rerouted nets grew by over 20 fF, some far beyond their pins' box, for reasons not read. R14's -13.318 ns is thus not an artefact of extracting in the router's session. The final stage now takes the routed database (`FINAL_INPUT` = `5_route`); a stage that repairs only what it can judge on extracted parasitics has not been written.
+* The ECO stage makes the design worse. On R20 (`build/c20`, commit f2c9906, 2 h 57 min) it buffered 253 nets, resized 382 cells, buffered 13 weak drivers and put in 726 hold buffers, rerouted 9,460 nets to zero violations and left 1 antenna net; measured in a session of its own (`flow/eco_report.tcl`, its first run) setup went from -1.811 ns to -3.972 ns (TNS -2,811 ns), slew pins over from 184 to 298 and capacitance pins from 124 to 163, with hold met at both corners. The cause read (diagnostics E23 and E24, record R20): the electrical repair reads `EST-0027 no estimated parasitics` and judges the nets that it makes without wire, so 105 of its 109 `wire` buffer nets carry over 0.1 pF (a `buf_1` 1,043 um from its only load, 0.871 pF); and the incremental global route gave 2,664 nets new guides, 521 of them more than twice as many boxes (E25), while counting about half the routing resources of the global route stage (1.81 M against 3.40 M), so 374 nets grew by over 20 fF (one from 0.043 to 0.421 pF within a 13 x 181 um box). Why the incremental route sees so few resources was not read. R14's -13.318 ns is thus not an artefact of extracting in the router's session. The final stage now takes the routed database (`FINAL_INPUT` = `5_route`); a stage that repairs only what it can judge on extracted parasitics has not been written.
 * Setup repair on extracted parasitics cannot insert buffers (RSZ-0075, every rebuffering fails), which is why the stage buffers weak drivers itself; how much that gains is not measured.
 * Routed timing on R20 without the ECO stage: setup -1.757 ns on 276 endpoints (weak gates driving long routed nets: the worst, a `nand3_1`, drives 0.284 pF where the global-route estimate had 0.167 pF), hold -0.030 ns on 21 function endpoints (clk_smp to transfer registers) and -0.048 ns on 31 scan-shift endpoints at the fast corner, 197 slew and 133 capacitance pins over at the slow corner, and clock-pin slew 161.13 ps on two pins.
 * The global-route estimate understates long nets: on R20 (diagnostic E22, 4,726 nets) nets estimated over 80 fF extract 16 % higher at the median, while the total wire capacitance agrees within 2 %. A margin in the global-route stage's electrical repair, or a corrected estimate, has not been tried.
