@@ -208,3 +208,14 @@ detours. R20's ECO database was not signed off. The final stage's default input 
 now the routed database (``FINAL_INPUT`` = ``5_route``) until the stage repairs only what it can
 judge (sizing, hold buffers beside their loads, and driver buffers whose placement is checked);
 that change to the stage has not been made or run.
+
+DRC with the kit's extra rules
+------------------------------
+
+The release mode leaves out the kit's extra DRC rules above 10,000 cells, so they were run
+apart on R20's final GDS (copies of ``final.gds``, ``final.odb`` and ``synth.v`` in
+``build/c20nr``, so that the ECO stage's rebuild of ``build/c20`` could not change them under
+the check): ``signoff run signoff/mbf_tile.toml --only drc -D build=build/c20nr/mbf_tile --out
+build/c20nr/signoff/drc -j 3`` at commit f2c9906 ran 862 KLayout rules in 3 h 16 min and found
+no marker (``runs/r20-drc-extra.txt``). The check notes that it did not check density and did not
+look inside the SRAMs, which are the kit's.

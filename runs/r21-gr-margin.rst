@@ -1,0 +1,45 @@
+R21: a slew and capacitance margin in the global-route stage's electrical repair
+================================================================================
+
+R21 takes R20's databases up to the scan-shift hold stage (``build/c20``, flow commit 48318ee,
+RTL 15eb732) and reruns the global route stage onwards in ``build/c21`` at flow commit d505b02,
+whose only change is a margin of 20 % on slew and capacitance in the global route stage's
+electrical repair (``GR_SLEW_MARGIN``, ``GR_CAP_MARGIN``), eight threads, 11 for the router. The
+margin follows diagnostic E22 of record R20: nets estimated over 80 fF extracted 16 % higher at
+the median, and R20's worst routed path ran through a net that passed on the estimate. The
+stage databases were copied from ``build/c20`` with their stamps, whose build paths were
+rewritten, so that make reran only the stages whose inputs changed.
+
+Global route
+------------
+
+From ``logs/route_global.log``; R20's figures in the second column:
+
+.. code-block:: text
+
+                                 R21                            R20
+   electrical repair             431 buffers on 436 nets,       59 buffers on 98 nets,
+                                 16 cells resized               1 cell resized
+                                 (160 slew, 298 capacitance     (62 slew, 36 capacitance
+                                 violations found)              violations found)
+   after electrical repair       -1.601 ns, TNS -859.426 ns     -1.601 ns, TNS -864.885 ns
+   after timing repair           -0.699 ns, TNS -20.264 ns      -0.615 ns, TNS -11.593 ns
+   after chain removal           -0.704 ns, TNS -29.978 ns      -0.688 ns, TNS -23.927 ns
+   after second timing repair    -0.091 ns, TNS -0.344 ns       -0.339 ns, TNS -0.888 ns
+   hold, fast corner             +0.050 ns                      +0.050 ns
+   overflow                      0                              0
+   design area                   3,008,132 um2                  3,000,918 um2
+
+The global route ended within 0.1 ns of setup for the first time on this floorplan, so
+detailed routing started from the state that the flow asks for.
+
+Detailed route
+--------------
+
+Violations after each iteration (``logs/route_detail.log``), 2 h 23 min, partly beside the ECO
+stage's detailed route on R20 (``build/c20``), so the machine was oversubscribed for about an
+hour:
+
+.. code-block:: text
+
+   route:           76,976  38,073  35,496  2,745  605  186  89  51  46  46  44  11  3  3  0

@@ -38,7 +38,7 @@ Figures name their run. Bench, coverage and mutant figures come from `signoff ru
 | Hold buffers | 8 % of cell area or less | 1.470 % (R20) | `make clock-targets` |
 | Static IR drop | 3 % per rail | passes (R20) | signoff ir |
 | LVS | clean | passes (R20) | signoff lvs |
-| DRC, kit deck | clean | main rules clean (R20); extra rules not run | signoff drc |
+| DRC, kit deck | clean | main rules clean (R20, release run); all 862 rules with the extra ones clean on R20's GDS (`--only drc`, 3 h 16 min); density not checked | signoff drc |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL with `--release`, 26 checks passed; slack, clocks, electrical and record fail (R20, without the ECO stage) | `build/c20/mbf_tile/signoff/route`, `runs/r20-signoff.txt` |
 
 ## Closed and open
@@ -67,7 +67,7 @@ Open (each sign-off miss in `signoff/pending` with its figure):
 * clk_core insertion: 2.761 ns at the slow corner against 2.7 (R20; 2.756 on R14), 2.321 ns on the clock-tree stage's estimate. The routed latency runs past the tree's estimates (record R14 routed, section Routed clock latency).
 * The global route of the current flow (R18 to R20) ends at setup -0.339 ns (TNS -0.888 ns), beyond the 0.1 ns that detailed routing should start from; the worst path starts at a request pass `sdfrbpq_1` driving 0.165 pF into bank 5's arbiter. Detailed routing was started anyway, since the ECO stage is where the remaining misses are to be repaired.
 * Antenna repair on the guides before detailed routing (`GR_ANTENNA_ITERATIONS`) is off; a trial on a fresh read of R20's global-route database stopped in the router (GRT-0183, diagnostic E20), so the rounds after detailed routing do all of it.
-* DRC: the kit's extra rules have not been run on a routed database of this floorplan (the release mode skips them above 10,000 cells; a whole run without `--release` runs them).
+* DRC: the kit's extra rules were run on R20's GDS only (clean, `runs/r20-drc-extra.txt`), not on a database that is a release candidate; the check does not test density.
 * `runs/signoff.csv` still holds R1's figures, so the record check fails until a whole run with `--record`.
 * Release 1.0: not made, and no commit is tagged. `make signoff` from a clean checkout has not been run: R20 took 4 h 48 min from a clean checkout to the routed database, the ECO stage comes on top, and its result on R14 is not understood (see above).
 * Four mutants survive. None of them changes an output for legal inputs: a write-through read of an SRAM that no register takes, an SRAM enable in an idle slot, the commit clear bit that every commit rewrites, and the first stage of the commit request synchronizer without reset, which the minimum reset width hides. The bench may not reach inside the design under sign-off's rules, so no assertion on the internal signal catches them.
