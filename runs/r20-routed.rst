@@ -216,6 +216,6 @@ The release mode leaves out the kit's extra DRC rules above 10,000 cells, so the
 apart on R20's final GDS (copies of ``final.gds``, ``final.odb`` and ``synth.v`` in
 ``build/c20nr``, so that the ECO stage's rebuild of ``build/c20`` could not change them under
 the check): ``signoff run signoff/mbf_tile.toml --only drc -D build=build/c20nr/mbf_tile --out
-build/c20nr/signoff/drc -j 3`` at commit f2c9906 ran 862 KLayout rules in 3 h 16 min and found
-no marker (``runs/r20-drc-extra.txt``). The check notes that it did not check density and did not
+build/c20nr/signoff/drc -j 3`` at commit f2c9906 ran 862 KLayout rules (the release run, 590) in 3 h 16 min
+and found no marker (``runs/r20-drc-extra.txt``). The check notes that it did not check density and did not
 look inside the SRAMs, which are the kit's.
