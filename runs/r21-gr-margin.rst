@@ -43,3 +43,31 @@ hour:
 .. code-block:: text
 
    route:           76,976  38,073  35,496  2,745  605  186  89  51  46  46  44  11  3  3  0
+   antenna round 1: 1,126 nets over the ratio; 26,923  3,672  2,910  253  71  15  15  3  2  2  2  0
+   antenna round 2: 25 nets;  1,080  120  78  0
+   antenna round 3: 2 nets;   44  5  0
+   final check:     0 net violations
+
+Antenna rounds 1 h 21 min; the routed database was written 3 h 50 min after the global route
+stage ended. Wire 10.74 m, design area 3,015,872 um2 (69 % of the core).
+
+Routed timing
+-------------
+
+Made final without the ECO stage (``make BUILD=build/c21/mbf_tile gds`` at commit be97c21, whose
+final stage takes the routed database by default), from the final stage's own report
+(``reports/final_timing.txt``, extracted, corners at 111 % and 89 % of the nominal RC):
+
+.. code-block:: text
+
+          R21                                               R20
+   slow:  setup WNS -0.990 ns, TNS -60.425 ns; hold 0.059   setup WNS -1.811 ns, TNS -102.848 ns; hold 0.056
+   fast:  setup WNS 3.147 ns; hold WNS -0.048 ns, TNS -0.793 ns   setup 3.097 ns; hold -0.052 ns, TNS -1.389 ns
+
+The worst setup path has the same shape as R20's: from ``u_memory.g_bank[4].u_bank.frame_slot[5]_reg``
+through the lane window select to ``g_beam[0].g_subaperture[1].g_lane[0].lane_window_data[46]_reg``,
+ending in a ``nand3_1`` (``_093060_``) that drives 0.201 pF at a slew of 2.709 ns (2.166 ns in the
+gate) and an ``o21ai_1`` (1.402 ns). The margin took R20's worst net off the list, but a
+``nand3_1`` on a 0.2 pF net in the lane window select is still the limit: the slew there is over
+the 2.51 ns limit by 8 %, so its global-route estimate must have been under the 20 % margin;
+that estimate was not read.
