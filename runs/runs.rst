@@ -350,5 +350,5 @@ Records
 * R14 routed and signed off before the ECO, the ECO stage, R15 and R16: R14's sign-off (23 checks pass, DRC main rules and LVS clean), an ECO whose reroute did not converge, why routed clock latency exceeded the estimates, estimates at the corners' RC, and a wide-net split that failed.
 * The ECO stage's reroute on R14, and R17's global route without rebuffer chains: the ECO's first detailed-route iteration floods (1.9 million violations) with the fill in place and with the saved guides put back; a fresh read and a reroute of the SRAM and port nets alone leave the router clean or nearly so; an incremental route with nothing changed rewrites 36,485 nets' guides; extracting the routed database in the router's session is what breaks it; the rebuffer chains are removed in a second session of the global route stage.
 * The ECO stage through on R14, driver buffers, and R18's global route (with R19): the ECO's reroute converges once the routed database is extracted in a session of its own, the antenna rounds converge once the congestion marks come off the guides, and the ECO's own extraction then reads -13.318 ns, whose cause was not found before the database was lost; a buffer after each weak driver; R18 and R19 at -0.339 ns after global route.
-* R21: a slew and capacitance margin in the global-route stage's electrical repair: global route ends at -0.091 ns (R20: -0.339 ns), routed setup -0.990 ns (R20: -1.811 ns), the worst path again a weak gate of the lane window select on a long net.
 * R20: the current flow routed from a clean checkout, and its sign-off without the ECO stage: detailed route and antenna rounds to zero, routed setup -1.811 ns through weak gates on long nets, the global-route estimate against extraction (E22: long nets extract 16 % over their estimate at the median), and antenna repair on a fresh read of the guides stopping in the router (E20); then the ECO stage on R20, measured in a session of its own: setup -1.811 ns to -3.972 ns, because its electrical repair judges the nets it makes without wire (E23, E24) and its incremental global route sends changed nets on long detours (E25).
+* R21: a slew and capacitance margin in the global-route stage's electrical repair: global route ends at -0.091 ns (R20: -0.339 ns), routed setup -0.990 ns (R20: -1.811 ns), the worst path again a weak gate of the lane window select on a long net.
