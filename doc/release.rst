@@ -11,7 +11,7 @@ The candidate is run R14 (RTL 15eb732). Its detailed route (flow commit 88e57fa,
 Newer routed database
 ---------------------
 
-Run R20 rebuilt every stage from a clean checkout (flow commit 48318ee) and was made final without the ECO stage (``make FINAL_INPUT=5_route gds`` at commit 9baed81). ``signoff run --release`` on it ended SIGNOFF FAIL with 26 checks passed (LVS, DRC on the kit's main rules, routing, antennas, static IR drop and the port buffer item among them); setup (-1.757 ns), hold in both modes at the fast corner (-0.030 ns on 21 function endpoints, -0.048 ns on 31 scan-shift endpoints), slew and capacitance, two clock pins' slew and the record fail (record R20, ``runs/r20-signoff.txt``). The views below were not rebuilt from R20; they and the figures in the sections below are R14's.
+Run R20 rebuilt every stage from a clean checkout (flow commit 48318ee) and was made final without the ECO stage (``make FINAL_INPUT=5_route gds`` at commit 9baed81). ``signoff run --release`` on it ended SIGNOFF FAIL with 26 checks passed (LVS, DRC on the kit's main rules, routing, antennas, static IR drop and the port buffer item among them); setup (-1.757 ns), hold in both modes at the fast corner (-0.030 ns on 21 function endpoints, -0.048 ns on 31 scan-shift endpoints), slew and capacitance, two clock pins' slew and the record fail (record R20, ``runs/r20-signoff.txt``). Run R21 reran R20 from the global route stage with a 20 % slew and capacitance margin in that stage's electrical repair (flow commit d505b02) and was made final without the ECO stage at commit de96f16: ``signoff run --release`` on it ended SIGNOFF FAIL with 26 checks passed: setup -0.916 ns on 165 endpoints, hold -0.027 ns (function) and -0.051 ns (scan shift) at the fast corner, 80 slew and 10 capacitance pins over at the slow corner and the record fail, and the clocks check only because its pending row on clock-pin slew no longer fails (record R21, ``runs/r21-signoff.txt``). The ECO stage, run on R20 and measured in a session of its own, made setup worse (-1.811 ns to -3.972 ns; record R20, section The ECO stage on R20), so the final stage now takes the routed database. The views below were rebuilt from neither R20 nor R21; they and the figures in the sections below are R14's.
 
 Sign-off (R14)
 --------------
@@ -84,8 +84,8 @@ The skew schedule (Skew schedule of mbf_tile) was generated from the candidate w
 What was not run
 ----------------
 
-* ``make signoff`` from a clean checkout. At this flow's speed (detailed route about 3.5 h, the ECO stage, then sign-off) it does not fit one working session, and the ECO stage does not converge yet.
-* The kit's extra DRC rules on this floorplan.
+* ``make signoff`` from a clean checkout. At this flow's speed (about 4 h 50 min to the routed database, then sign-off) it does not fit one working session.
+* The kit's extra DRC rules on a release candidate: they ran on R20's GDS only (862 rules, no marker, ``runs/r20-drc-extra.txt``), not on R14's or R21's.
 * ``signoff run --record``, so ``runs/signoff.csv`` still holds R1's figures.
 
 Open items

@@ -54,7 +54,7 @@ stage ended. Wire 10.74 m, design area 3,015,872 um2 (69 % of the core).
 Routed timing
 -------------
 
-Made final without the ECO stage (``make BUILD=build/c21/mbf_tile gds`` at commit be97c21, whose
+Made final without the ECO stage (``make BUILD=build/c21/mbf_tile gds`` at commit de96f16, whose
 final stage takes the routed database by default), from the final stage's own report
 (``reports/final_timing.txt``, extracted, corners at 111 % and 89 % of the nominal RC):
 
@@ -71,3 +71,42 @@ gate) and an ``o21ai_1`` (1.402 ns). The margin took R20's worst net off the lis
 ``nand3_1`` on a 0.2 pF net in the lane window select is still the limit: the slew there is over
 the 2.51 ns limit by 8 %, so its global-route estimate must have been under the 20 % margin;
 that estimate was not read.
+
+Sign-off without the ECO stage
+------------------------------
+
+``signoff run signoff/mbf_tile.toml --release -D build=build/c21/mbf_tile --out
+build/c21/mbf_tile/signoff/route -j 11`` at commit de96f16 (38 min; verdict lines in
+``runs/r21-signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL mbf_tile (not signed off): 26 passed; failed: slack, clocks, electrical, record;
+   not applicable: frozen, rebuilt, levels, faults
+
+* Pass: LVS, DRC on the kit's main rules, routing, antenna, static IR drop, gate-level
+  simulation, equivalence, macros, crossings, and the port buffer item, as on R20.
+* Slack: setup -0.916 ns at the slow corner, 165 of 38,095 endpoints, 34.09 ns in all (R20:
+  -1.757 ns, 276, 63.18 ns); hold in function mode -0.027 ns at the fast corner, 8 endpoints
+  (``capture_data[207]_reg`` to ``u_transfer.sample_data[207]_reg``; R20: -0.030 ns, 21); hold in
+  scan shift -0.051 ns at the fast corner, 11 endpoints (R20: -0.048 ns, 31).
+* Electrical: 80 pins over in slew and 10 in capacitance at the slow corner (R20: 197 and 133),
+  5 SRAM ``A_DIN`` pins in slew and 2 pins in capacitance at the typical corner (R20: 13 and 37),
+  none at the fast corner (R20: 2 and 2).
+* Clocks: clock-pin slew passes (R20: 161.13 ps on 2 pins); the check fails only because its
+  pending row no longer fails. The row was removed after the run; sign-off was not rerun.
+* Record: ``runs/signoff.csv`` still holds R1's figures.
+
+Project checks (``make clock-targets`` at commit de96f16, then ``make -k scan_sim_final
+floorplan-final power-sources-check clock-targets`` at 419bf34, whose flow is the same): scan shift
+passes through 8 of 8 chains, the floorplan check passes, the supply feed points match, and
+clock targets fail only the latest ``clk_core`` sink at the slow corner, 2.781 ns against 2.7
+(R20: 2.761 ns); skew 0.413 ns, SRAM offsets -0.919 to -1.003 ns, ``clk_smp`` skew 0.140 ns,
+worst pair 0.254 ns, hold buffers 1.464 %; the fast corner passes.
+
+What R21 says: the margin halves the routed setup miss and removes most of the slew and
+capacitance misses, at a cost of 7,214 um2 of cell area (0.2 %). The remaining setup misses are
+the same kind of path as R20's, weak gates of the lane window select on nets from the bank
+channels. Next: read those nets' global-route estimates against their extraction, and try a
+larger margin or a stronger gate on that select; neither has been run. The ECO stage was not run
+on R21.

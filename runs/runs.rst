@@ -299,7 +299,7 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 3,009,382
    * - R21
      - 15eb732
-     - R20's databases to scan-shift hold, then global route onwards with a 20 % slew and capacitance margin in the global-route stage's electrical repair (flow commit d505b02, ``build/c21``, eight threads, 11 for the router); detailed route and three antenna rounds to zero; made final without the ECO stage (commit be97c21)
+     - R20's databases to scan-shift hold, then global route onwards with a 20 % slew and capacitance margin in the global-route stage's electrical repair (flow commit d505b02, ``build/c21``, eight threads, 11 for the router); detailed route and three antenna rounds to zero; made final without the ECO stage (commit de96f16)
      - 90,738
      - -0.990 (routed, extracted); -0.091 at global route
      - -60.4 (routed, extracted)
