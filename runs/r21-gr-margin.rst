@@ -30,8 +30,8 @@ From ``logs/route_global.log``; R20's figures in the second column:
    overflow                      0                              0
    design area                   3,008,132 um2                  3,000,918 um2
 
-The global route ended within 0.1 ns of setup for the first time on this floorplan, so
-detailed routing started from the state that the flow asks for.
+The global route ended within the 0.1 ns of setup that detailed routing should start from,
+which R18 to R20 (-0.339 ns) did not.
 
 Detailed route
 --------------
@@ -105,7 +105,7 @@ clock targets fail only the latest ``clk_core`` sink at the slow corner, 2.781 n
 worst pair 0.254 ns, hold buffers 1.464 %; the fast corner passes.
 
 What R21 says: the margin halves the routed setup miss and removes most of the slew and
-capacitance misses, at a cost of 7,214 um2 of cell area (0.2 %). The remaining setup misses are
+capacitance misses, at a cost of 6,490 um2 of design area after routing (0.2 %). The remaining setup misses are
 the same kind of path as R20's, weak gates of the lane window select on nets from the bank
 channels. Next: read those nets' global-route estimates against their extraction, and try a
 larger margin or a stronger gate on that select; neither has been run. The ECO stage was not run
