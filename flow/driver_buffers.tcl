@@ -10,8 +10,10 @@
 # cell and takes over all of its net's loads, so that the weak cell drives a short wire and the
 # buffer the long one: sg13g2_buf_8 where the stage takes more than twice $min_delay, else
 # sg13g2_buf_4. A cell is buffered once; at most $limit buffers. Legalization follows in the
-# caller. The nets that change carry no extracted figure until the stage extracts again, so the
-# slack after this step is not a measurement; the extraction at the end of the stage is.
+# caller. The buffer stands at the weak cell's output pin; eco_insert_driver_buffer
+# (flow/eco_electrical.tcl) lists it, so that the caller can put the net's extracted wire behind
+# it. The short new net has no extracted figure, and the extraction at the end of the stage
+# measures the result.
 proc db_inst_of {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -54,9 +56,19 @@ proc buffer_weak_drivers {min_delay limit} {
     if {$added >= $limit} break
     lassign [dict get $chosen $inst_name] net_name stage location
     set cell [expr {$stage > 2 * $min_delay ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-    insert_buffer -buffer_cell $cell -net $net_name \
-      -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
-      -buffer_name eco_driver_buffer -net_name eco_driver_net
+    set dbnet [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} {
+      lassign $location x y
+    }
+    eco_insert_driver_buffer $dbnet $driver $cell \
+      [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] eco_driver_buffer eco_driver_net
     incr added
   }
   puts "driver buffers: [dict size $chosen] weak drivers over $min_delay ns a stage, $added buffered (at most $limit)"

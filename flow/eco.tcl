@@ -5,6 +5,7 @@ source flow/libs.tcl
 source flow/repair.tcl
 source flow/port_buffers.tcl
 source flow/driver_buffers.tcl
+source flow/eco_electrical.tcl
 source flow/guides.tcl
 read_db $build/5_route.odb
 source $::env(RC_TCL)
@@ -54,12 +55,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
 
 # REPAIR
-# Input ports without a buffer first (flow/port_buffers.tcl), then slew and capacitance, setup
-# at the slow corner by resizing, a buffer after each weak driver still on a failing path
-# (flow/driver_buffers.tcl), hold at the fast corner in function mode, then hold in scan shift.
-# Hold is repaired after the driver buffers, which make their paths faster. Cells move only as
-# far as legalization needs. Repair works on the extracted parasitics read above; a net that it
-# makes or changes has no extracted figure until flow/eco_report.tcl extracts the stage's database.
+# Each step works on the extracted parasitics read above and keeps every routed wire where it
+# is, so that what it judges is what was extracted:
+# - input ports without a buffer get one (flow/port_buffers.tcl);
+# - slew and capacitance by driver (flow/eco_electrical.tcl): a stronger cell of the same
+#   function, or a buffer at the driver's output pin. repair_design is not run: on R20 it split
+#   routed nets with buffers that it judged without wire (record R20, section The ECO stage on R20);
+# - a buffer after each weak driver still on a path that misses setup (flow/driver_buffers.tcl),
+#   then slew and capacitance by driver once more;
+#   after the first step and after these two the buffered nets' extracted wire is put behind
+#   their buffer (eco_redrive_parasitics), since OpenSTA leaves it on the driver's side;
+# - setup at the slow corner by resizing and pin swaps only (no buffering, no cloning), with
+#   ECO_SETUP_SLACK_MARGIN;
+# - hold at the fast corner in function mode, then in scan shift, with ECO_HOLD_SLACK_MARGIN.
+#   The hold buffers' new nets carry no extracted wire; each stands at its load.
+# Only new and resized cells move: every other placed cell is locked for the legalization.
+# On R20 the unlocked legalization moved cells by 15,552 um in all, and every moved cell's nets
+# were routed again.
 #
 # The incremental global route starts from the guides saved with the routed database, on the
 # routing resources of the global route stage, and routes again only the nets that repair
@@ -74,51 +86,70 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
 if {![grt::have_routes]} {
   error "5_route.odb holds no global routes"
 }
+proc master_snapshot {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+# Legalizes the cells that are new or have another master than in the snapshot; every other
+# placed cell is locked meanwhile and placed again as it was after.
+proc legalize_changed {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: legalized with [llength $locked] unchanged cells locked"
+}
 set before [net_states]
+set masters_before [master_snapshot]
 set guides_before [guide_snapshot]
 remove_fillers
 global_route -start_incremental
 buffer_bare_inputs eco
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal
+repair_electrical_by_driver slow
+eco_redrive_parasitics electrical
+slack_line "after slew and capacitance by driver"
 buffer_weak_drivers $::env(ECO_DRIVER_BUFFER_DELAY) $::env(ECO_DRIVER_BUFFER_LIMIT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_electrical_by_driver slow
+eco_redrive_parasitics driver
+slack_line "after driver buffers and a second pass by driver"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+slack_line "after resizing"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+slack_line "after hold repair, func"
+utl::redirectFileBegin $reports/eco_repaired.txt
+slack_line "after repair in function mode; new nets without wire"
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -violators
+utl::redirectFileEnd
+# The shift SDC is read on top: its clocks replace the function mode's, and its case analysis
+# holds scan_en and test_mode at 1, which the flow's function SDC leaves free.
 read_constraints $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+legalize_changed $masters_before
 check_placement -verbose
 
 # Nets whose cells were added, resized or moved lose their wires and are routed again.
+# Nets on SRAM pins and ports are no longer routed again as a rule: the router's DRT-1010 stop
+# on them came only in sessions that had extracted the routed database (record of R14's ECO,
+# diagnostics E0, E1 and E8), and this session does not extract.
 set after [net_states]
 set dirty {}
 dict for {name state} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
   lappend dirty $name
 }
-# Nets on the SRAM pins and the block's ports are routed again too. Their routed wires start
-# with a pin-access extension that the detailed router, reading the database afresh, takes for a
-# non-orthogonal wire (DRT-1010): on R11d's database that stopped the stage in the router's
-# first iteration, after 63 such wires, every one at an SRAM pin edge or a port.
-set changed [dict create]
-foreach name $dirty {
-  dict set changed $name 1
-}
-set pinned 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed [$net getName]]} continue
-  set on_pin [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set on_pin 1
-      break
-    }
-  }
-  if {$on_pin} {
-    lappend dirty [$net getName]
-    incr pinned
-  }
-}
-puts "eco: $pinned more nets on SRAM pins and ports are routed again"
 set rerouted 0
 foreach name $dirty {
   set wire [[$block findNet $name] getWire]
@@ -157,8 +188,9 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   puts "eco antenna round $round: $violations nets over the ratio"
   if {!$violations} break
   remove_fillers
+  set masters [master_snapshot]
   repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  detailed_placement
+  legalize_changed $masters
   route $round
 }
 check_antennas -report_file $reports/route_antennas_eco.txt

@@ -148,6 +148,12 @@ ECO_CONGESTION_ITERATIONS := 10
 # extracted) gets a buffer after it in the ECO stage; at most ECO_DRIVER_BUFFER_LIMIT of them.
 ECO_DRIVER_BUFFER_DELAY := 0.6
 ECO_DRIVER_BUFFER_LIMIT := 1000
+# Margins of the ECO stage's setup and hold repair (ns), on parasitics extracted by the flow.
+# On R21 the flow's extraction read setup 0.074 ns worse than sign-off's (final stage -0.990,
+# sign-off -0.916) and hold at the fast corner within 3 ps (-0.048 against -0.051), so 0.02 ns
+# of hold margin covers what the ECO's new short nets add; setup gets 0.05 ns for the same.
+ECO_SETUP_SLACK_MARGIN := 0.05
+ECO_HOLD_SLACK_MARGIN  := 0.02
 # Rounds of diode repair and rerouting after the first detailed route.
 ANTENNA_ROUNDS       := 3
 # The database that the final stage starts from. The ECO stage made R20 worse (setup -1.811 ns

@@ -1,0 +1,210 @@
+# SLEW AND CAPACITANCE ON THE ROUTED DATABASE, BY DRIVER
+# repair_design on extracted parasitics splits a routed net with buffers placed along its
+# estimated tree and judges the pieces without wire (EST-0027): on R20's ECO, 105 of its 109
+# `wire` buffer nets carried over 0.1 pF, one buf_1 1,043 um from its only load, and the slew
+# misses rose from 184 to 298 pins (record R20, section The ECO stage on R20). This procedure
+# leaves every routed wire where it is and changes only what drives it, so that each net keeps
+# its extracted figure:
+# - a driver that has a stronger cell of the same function (the kit's name with a larger drive
+#   number, not in DONT_USE_CELLS) is resized to it: a buffer or an inverter to drive 8 where
+#   its net carries more than BUF8_LOAD pF and to drive 4 otherwise, any other cell to its
+#   strongest drive;
+# - a driver that has none (nand3_1, o21ai_1, a221oi_1 and the other single-drive cells), or is
+#   already at its strongest, gets one sg13g2_buf_8 at its output pin that takes over all of
+#   the net's loads. The new net between them is a few microns long and carries no extracted
+#   figure; the long net keeps the driver's old name and its extracted wire.
+# Clock and other non-signal nets and nets on a port are left alone: clock pins are the tree's,
+# and a port net's wire reaches the edge. An SRAM output gets its buffer at the pin; legalization
+# puts it in the nearest free row outside the macro's halo.
+# A second call after eco_redrive_parasitics may resize an ECO buffer (up to drive 8 on a load
+# over BUF8_LOAD, drive 16 is not used) but never buffers a net twice.
+# The misses are read from report_check_types at the given corner. Returns the number of
+# drivers changed; legalization follows in the caller.
+set ::eco_buf8_load 0.15
+
+# BUFFERS AT A DRIVER'S OUTPUT, AND THEIR PARASITICS
+# insert_buffer -net leaves the routed net's name and loads behind the new buffer, but OpenSTA
+# keeps the net's extracted parasitics on the driver's side: on R21's routed database (probe E26)
+# the nand3_1 _093060_ still saw 0.199 pF through the new short net, and the long net, now driven
+# by the buffer, had 0.003 pF of pins and no wire. Each such buffer is therefore listed, and
+# eco_redrive_parasitics writes each corner's SPEF again with every buffer listed so far as its
+# net's driver (scripts/spef_redrive.py) and reads it back, so that later steps judge the
+# buffered nets on their wire.
+set ::eco_redrive_rows {}
+proc eco_insert_driver_buffer {dbnet driver cell location buffer_name net_name} {
+  set name [$dbnet getName]
+  set old_inst [[$driver getInst] getName]
+  set old_pin [[$driver getMTerm] getName]
+  insert_buffer -buffer_cell $cell -net $name -location $location -buffer_name $buffer_name -net_name $net_name
+  set net [[ord::get_db_block] findNet $name]
+  set new ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set new $iterm
+    }
+  }
+  if {$new eq "" || [[[$new getInst] getMaster] getName] ne $cell} {
+    error "eco: after insert_buffer on net $name its driver is not the new $cell"
+  }
+  lappend ::eco_redrive_rows [list $name $old_inst $old_pin [[$new getInst] getName] [[$new getMTerm] getName] $cell]
+}
+
+proc eco_redrive_parasitics {tag} {
+  set count [llength $::eco_redrive_rows]
+  if {!$count} {
+    puts "eco redrive $tag: no buffered net"
+    return 0
+  }
+  set table [file join $::build eco_redrive_$tag.tsv]
+  set stream [open $table w]
+  foreach row $::eco_redrive_rows {
+    puts $stream [join $row "\t"]
+  }
+  close $stream
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  foreach {corner factor} $::rc_corner_factors {
+    set out [file join $::build eco_redrive_${tag}_$corner.spef]
+    puts [exec $python scripts/spef_redrive.py --spef [file join $::build eco_$corner.spef] --table $table --out $out]
+    read_spef -corner $corner $out
+  }
+  puts "eco redrive $tag: parasitics read again, $count buffered nets with their wire behind the buffer"
+  return $count
+}
+
+proc eco_violating_pins {corner} {
+  set file [file join $::reports eco_electrical_$corner.rpt]
+  utl::redirectFileBegin $file
+  report_check_types -max_slew -max_capacitance -violators -corner $corner
+  utl::redirectFileEnd
+  set stream [open $file]
+  set pins {}
+  set unread 0
+  foreach line [split [read $stream] "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    if {[llength $line] != 5} {
+      incr unread
+      continue
+    }
+    lappend pins [lindex $line 0]
+  }
+  close $stream
+  if {$unread} {
+    error "eco electrical: $unread violation lines in $file not read"
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_stronger_master {master load} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  set db [ord::get_db]
+  set best ""
+  set best_drive $drive
+  set buffer [regexp {^sg13g2_(buf|inv)$} $base]
+  set target [expr {$load > $::eco_buf8_load ? 8 : 4}]
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${base}_(\[0-9\]+)\$" $name -> other]} continue
+      if {$name in $::env(DONT_USE_CELLS) || $other <= $drive} continue
+      if {$buffer && $other > $target} continue
+      if {$other > $best_drive} {
+        set best $name
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+proc repair_electrical_by_driver {corner} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [eco_violating_pins $corner]
+  puts "eco electrical: [llength $pins] pins over a slew or capacitance limit at the $corner corner"
+  set drivers [dict create]
+  set skipped [dict create]
+  foreach name $pins {
+    # An exact lookup: get_pins would read the brackets of a bus or array name as a pattern.
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      dict incr skipped "not a cell pin (a port)"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      dict incr skipped "no net"
+      continue
+    }
+    # The database escapes the brackets in a name that the STA prints without.
+    set dbnet [$block findNet [get_full_name $net]]
+    if {$dbnet eq "NULL"} {
+      set dbnet [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+    }
+    if {$dbnet eq "NULL"} {
+      error "eco electrical: net [get_full_name $net] is not in the database"
+    }
+    if {[$dbnet getSigType] ne "SIGNAL"} {
+      dict incr skipped "[$dbnet getSigType] net"
+      continue
+    }
+    if {[llength [$dbnet getBTerms]] > 0} {
+      dict incr skipped "net on a port"
+      continue
+    }
+    set driver ""
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      dict incr skipped "no driver"
+      continue
+    }
+
+    dict set drivers [[$driver getInst] getName] [list $dbnet $driver]
+  }
+  set resized 0
+  set buffered 0
+  foreach inst_name [lsort [dict keys $drivers]] {
+    lassign [dict get $drivers $inst_name] dbnet driver
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match eco_* $inst_name] && ![regexp {^sg13g2_buf_[0-9]+$} $master]} {
+      dict incr skipped "an ECO buffer already"
+      continue
+    }
+    if {[regexp {^sg13g2_(dlygate|slgcp|lgcp|antenna|tie)} $master]} {
+      dict incr skipped "driven by $master"
+      continue
+    }
+    # Pin and wire capacitance of the net, extracted, in pF.
+    set load [expr {[[get_nets [$dbnet getName]] capacitance [sta::find_scene $corner] max] * 1e12}]
+    set stronger [eco_stronger_master $master $load]
+    if {$stronger ne ""} {
+      replace_cell $inst_name $stronger
+      incr resized
+      continue
+    }
+    # A net that an ECO buffer drives already is not buffered twice.
+    if {[string match eco_* $inst_name]} {
+      dict incr skipped "an ECO buffer at its strongest"
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} {
+      set location [$inst getLocation]
+      lassign $location x y
+    }
+    eco_insert_driver_buffer $dbnet $driver sg13g2_buf_8 \
+      [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] eco_slew_buffer eco_slew_net
+    incr buffered
+  }
+  puts "eco electrical: [dict size $drivers] drivers; $resized resized, $buffered buffered"
+  dict for {reason count} $skipped {
+    puts "eco electrical: left alone, $reason: $count"
+  }
+  return [expr {$resized + $buffered}]
+}
