@@ -154,11 +154,14 @@ $(BUILD)/4_1_route_global.odb: $(STAMPS)/route_global
 $(BUILD)/5_route.odb: $(STAMPS)/route_detail
 	$(call openroad_stage,flow/route_detail.tcl,route_detail,$(ROUTE_THREADS))
 
-# The ECO repairs what is left on extracted parasitics and reroutes the nets it touches. Three
-# sessions: extraction of the routed database, the ECO, and extraction of the ECO's database.
+# The ECO repairs what is left on extracted parasitics and reroutes the nets it touches. Four
+# sessions: extraction of the routed database, the ECO's plan pass (which nets change), its
+# apply pass (repair and reroute), and extraction of the ECO's database.
 $(BUILD)/5_1_eco.odb: $(STAMPS)/eco
 	$(call openroad_stage,flow/eco_extract.tcl,eco_extract)
-	$(call openroad_stage,flow/eco.tcl,eco,$(ROUTE_THREADS))
+	cp flow/eco.tcl $(BUILD)/scripts/eco.tcl
+	ECO_PASS=plan openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco_plan.log
+	ECO_PASS=apply openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 	$(call openroad_stage,flow/eco_report.tcl,eco_report)
 
 # final.def, final.v, final.lef and the SPEF of each corner come with the database.

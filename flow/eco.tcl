@@ -110,11 +110,46 @@ proc legalize_changed {masters} {
   }
   puts "eco: legalized with [llength $locked] unchanged cells locked"
 }
+# TWO PASSES (ECO_PASS)
+# On a routed database the incremental global route counts every routed wire as an obstacle
+# (E29 on R21's routed database: 1.81 M resources with the wires in place, 3.27 M with every
+# signal wire destroyed), and it takes them when it starts. A net whose wire is destroyed only
+# after that start is rerouted around its own old wire: on R22's first ECO run, 189 nets grew
+# by over 20 fF and a buffered net from 0.127 to 0.624 pF, and setup read -0.844 ns after the
+# route against +0.051 ns before it. Nor does the route take a net as changed when a pin is
+# reconnected or a cell moved and put back after the start (E30: no net rerouted). So the stage
+# runs twice in sessions of their own: the plan pass repairs and legalizes, lists the nets that
+# change and writes no database; the apply pass destroys the listed nets' wires, then starts
+# the incremental route, repeats the same repair (it reads only the SPEF and the placement, not
+# the wires, so it takes the same steps) and routes what changed.
+set pass $::env(ECO_PASS)
+if {$pass ni {plan apply}} {
+  error "eco: ECO_PASS is '$pass', not plan or apply"
+}
+set plan_file $build/eco_plan_nets.txt
 set before [net_states]
 set masters_before [master_snapshot]
 set guides_before [guide_snapshot]
 remove_fillers
-global_route -start_incremental
+if {$pass eq "apply"} {
+  set stream [open $plan_file]
+  set planned [split [string trim [read $stream]] "\n"]
+  close $stream
+  set freed 0
+  foreach name $planned {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: planned net $name is not in the routed database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  puts "eco apply: [llength $planned] planned nets, $freed wires destroyed before the incremental route starts"
+  global_route -start_incremental
+}
 buffer_bare_inputs eco
 repair_electrical_by_driver slow
 eco_redrive_parasitics electrical
@@ -150,6 +185,24 @@ dict for {name state} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
   lappend dirty $name
 }
+if {$pass eq "plan"} {
+  set stream [open $plan_file w]
+  foreach name [lsort $dirty] {
+    if {[dict exists $before $name]} {
+      puts $stream $name
+    }
+  }
+  close $stream
+  puts "eco plan: [llength $dirty] nets change, the routed ones listed in $plan_file"
+  exit
+}
+set unplanned 0
+foreach name $dirty {
+  if {[dict exists $before $name] && $name ni $planned} {
+    incr unplanned
+  }
+}
+puts "eco apply: [llength $dirty] nets change, $unplanned of the routed ones not in the plan"
 set rerouted 0
 foreach name $dirty {
   set wire [[$block findNet $name] getWire]
