@@ -42,9 +42,17 @@ proc net_states {} {
 }
 
 file mkdir $reports
+read_constraints $::env(FUNC_SDC)
 foreach {corner factor} $::rc_corner_factors {
   read_spef -corner $corner $build/eco_$corner.spef
 }
+slack_line "routed, func"
+utl::redirectFileBegin $reports/eco_before.txt
+slack_line "routed, func"
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
 
 # REPAIR
 # Each step works on the extracted parasitics read above and keeps every routed wire where it
@@ -59,8 +67,8 @@ foreach {corner factor} $::rc_corner_factors {
 #   their buffer (eco_redrive_parasitics), since OpenSTA leaves it on the driver's side;
 # - setup at the slow corner by resizing and pin swaps only (no buffering, no cloning), with
 #   ECO_SETUP_SLACK_MARGIN;
-# - hold at the fast corner in function mode, with ECO_HOLD_SLACK_MARGIN (scan shift's comes
-#   first, above). The hold buffers' new nets carry no extracted wire; each stands at its load.
+# - hold at the fast corner in function mode, then in scan shift, with ECO_HOLD_SLACK_MARGIN.
+#   The hold buffers' new nets carry no extracted wire; each stands at its load.
 # Only new and resized cells move: every other placed cell is locked for the legalization.
 # On R20 the unlocked legalization moved cells by 15,552 um in all, and every moved cell's nets
 # were routed again.
@@ -142,32 +150,6 @@ if {$pass eq "apply"} {
   puts "eco apply: [llength $planned] planned nets, $freed wires destroyed before the incremental route starts"
   global_route -start_incremental
 }
-
-# HOLD IN SCAN SHIFT, FIRST
-# An SDC read in this session cannot be taken back, and the function mode's hold exceptions
-# (set_false_path -hold from pclk to the capture registers and others) would stay in force under
-# the shift SDC: on R22 the shift-mode hold repair after the function mode's found nothing,
-# while sign-off's shift mode, which reads the shift SDC alone, failed 4 endpoints
-# (u_apb...focus[9]_reg to u_commit.capture_focus[153]_reg, -0.053 ns at the fast corner); E31
-# on R21's views: that endpoint's hold slack reads infinite with the function SDC read first and
-# -0.057 ns with the shift SDC alone. So scan shift comes first, and the function mode is read
-# on top of it with scan_en and test_mode set free again, as the flow's function SDC leaves them.
-# What the shift SDC leaves behind in function mode is its exception on the reset inputs
-# (set_max_delay 40 ns and no hold check from them), which sign-off's function mode checks.
-read_constraints $::env(SHIFT_SDC)
-slack_line "routed, shift"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
-slack_line "after hold repair, shift"
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-read_constraints $::env(FUNC_SDC)
-slack_line "routed, func"
-utl::redirectFileBegin $reports/eco_before.txt
-slack_line "routed, func, after the shift-mode hold repair"
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -corner fast -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-utl::redirectFileEnd
 buffer_bare_inputs eco
 repair_electrical_by_driver slow
 eco_redrive_parasitics electrical
@@ -186,6 +168,14 @@ slack_line "after repair in function mode; new nets without wire"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -violators
 utl::redirectFileEnd
+# The shift SDC is read on top: its clocks replace the function mode's, and its case analysis
+# holds scan_en and test_mode at 1, which the flow's function SDC leaves free. The function
+# mode's hold exceptions stay in force, so a shift-mode hold miss behind one of them is not seen
+# here (E31: u_commit.capture_focus[153]_reg, infinite slack here, -0.057 ns in shift alone).
+# Reading shift first does not serve either: its port delays then stay in function mode and
+# cannot be unset (E32: setup -12.920 ns from scan_in).
+read_constraints $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 legalize_changed $masters_before
 check_placement -verbose
 
