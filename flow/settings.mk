@@ -156,12 +156,11 @@ ECO_SETUP_SLACK_MARGIN := 0.05
 ECO_HOLD_SLACK_MARGIN  := 0.02
 # Rounds of diode repair and rerouting after the first detailed route.
 ANTENNA_ROUNDS       := 3
-# The database that the final stage starts from. The ECO stage made R20 worse (setup -1.811 ns
-# routed, -3.972 ns after it, measured in a session of its own): its electrical repair on
-# extracted parasitics judges the nets it makes without wire (record R20, section The ECO stage
-# on R20). So the final stage takes the routed database (5_route); FINAL_INPUT=5_1_eco takes the
-# ECO stage's, which `make eco` builds on its own.
-FINAL_INPUT         ?= 5_route
+# The database that the final stage starts from: the ECO stage's. Rewritten, the stage took R21
+# from setup -0.916 ns on 165 endpoints to -0.600 ns on 133 at sign-off, with 21 slew pins over
+# instead of 80 and function-mode hold met (R22, records R22 and R23). FINAL_INPUT=5_route makes
+# the routed database final without it.
+FINAL_INPUT         ?= 5_1_eco
 
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.
