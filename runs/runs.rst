@@ -307,6 +307,26 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 0
      - 0 (router)
      - 3,015,872
+   * - R22
+     - 15eb732
+     - R21's routed database through the rewritten ECO stage (flow commit f0761ed, ``build/c22``, 11 threads), made final and judged by ``signoff run`` (commit 6cca915, six cores)
+     - 90,738
+     - -0.844 after the ECO (flow's extraction); -0.600 at sign-off
+     - -78.2 after the ECO (flow's extraction); -41.9 at sign-off
+     - +0.017 func, fast corner (after the ECO); shift -0.053 at sign-off
+     - 12 (incremental route)
+     - 0 (router)
+     - 3,024,100
+   * - R23
+     - 15eb732
+     - R21's routed database through the ECO stage in two passes (flow commit 5b9cad3, ``build/c23``, 11 threads), made final
+     - 90,738
+     - R23_WNS
+     - R23_TNS
+     - R23_HOLD
+     - 0 (incremental route)
+     - R23_DRC
+     - R23_AREA
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -352,3 +372,4 @@ Records
 * The ECO stage through on R14, driver buffers, and R18's global route (with R19): the ECO's reroute converges once the routed database is extracted in a session of its own, the antenna rounds converge once the congestion marks come off the guides, and the ECO's own extraction then reads -13.318 ns, whose cause was not found before the database was lost; a buffer after each weak driver; R18 and R19 at -0.339 ns after global route.
 * R20: the current flow routed from a clean checkout, and its sign-off without the ECO stage: detailed route and antenna rounds to zero, routed setup -1.811 ns through weak gates on long nets, the global-route estimate against extraction (E22: long nets extract 16 % over their estimate at the median), and antenna repair on a fresh read of the guides stopping in the router (E20); then the ECO stage on R20, measured in a session of its own: setup -1.811 ns to -3.972 ns, because its electrical repair judges the nets it makes without wire (E23, E24) and its incremental global route sends changed nets on long detours (E25).
 * R21: a slew and capacitance margin in the global-route stage's electrical repair: global route ends at -0.091 ns (R20: -0.339 ns), routed setup -0.990 ns (R20: -1.811 ns), the worst path again a weak gate of the lane window select on a long net.
+* R22 and R23: the ECO stage rewritten. Slew and capacitance by driver instead of repair_design, each buffered net's extracted wire put behind its buffer (E26: OpenSTA leaves it on the driver's side), unchanged cells locked, and no rule to reroute SRAM and port nets; R22 reaches -0.600 ns at sign-off (R21 -0.916 ns), but its rerouted nets detour around their own old wires, which the incremental global route counts as obstacles (E28, E29); R23 runs the stage in two passes so that those wires are gone before the route starts. The function mode's hold exceptions hide shift-mode hold misses from the ECO (E31), and reading the shift SDC first leaves its port delays behind (E32).
