@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-The tile is delivered as a hard block with GDS, an abstract LEF, Liberty views at the slow and the fast corner, a gate netlist, SPEF at both corners and one SDC for each mode (function and scan shift). It is one of 64 tiles in the probe ASIC. Its neighbours on the west, north and east sides are the pitch-matched element array, so every wide interface sits on the south edge. The outline is frozen at 2683.20 x 1697.22 um (Implementation plan of mbf_tile, section RTL freeze), with the core at (20.16, 22.68) um and 2642.88 x 1651.86 um in size.
+The tile is delivered as a hard block with GDS, an abstract LEF, Liberty views at the slow and the fast corner, a gate netlist, SPEF at both corners and one SDC for each mode and corner. It is one of 64 tiles in the probe ASIC. Its neighbours on the west, north and east sides are the pitch-matched element array, so every wide interface sits on the south edge. The outline is frozen at 2683.20 x 1697.22 um (Implementation plan of mbf_tile, section RTL freeze), with the core at (20.16, 22.68) um and 2642.88 x 1651.86 um in size.
 
-Every figure below that comes from a layout is taken from run R14. Its detailed route ran at flow commit 88e57fa on RTL commit 15eb732. The ECO stage did not converge on it, so the final database (``build/c14e/mbf_tile``) was made by running the flow's final stage on R14's routed database without the ECO stage. Sign-off ran with ``signoff run --release`` at commit 1a11284, and the port clock arrival, the hand-off views and the skew schedule were generated at commit 078a530. R14 fails sign-off and the block is not signed off (see Open items), so these figures will be replaced by those of the release run. The pin rules, budgets and supply rules below do not depend on the run.
+Every figure below that comes from a layout is taken from run R23, the release candidate, whose final database is ``build/c23/mbf_tile``. R23 starts from run R21's routed database (flow commit d505b02, RTL commit 15eb732), which was routed on the placement and scan stitch of run R20, built from a clean checkout at commit 48318ee. The ECO stage ran on it at flow commit 5b9cad3, followed by the final stage. Sign-off ran at commit 74e30ad, where only the whole run with ``--record`` finished and the release run did not (see Open items). The port clock arrival, the skew schedule and the project's clock-target and scan checks ran at the same commit. The hand-off views have not been generated from R23's database. R23 fails sign-off and the block is not signed off (see Open items). The pin rules, budgets and supply rules below do not depend on the run.
 
 Placement and pins
 ------------------
 
-Signal pins sit on the south and west edges only. Each pin is a 0.2 um wide, 0.8 um deep rectangle on the die edge, centred on a routing track. The pins of each group are spread evenly over a fraction of the core width (south) or over a span of the core height (west). The positions below are the centres of the first and last pin of each group in run R14's abstract.
+Signal pins sit on the south and west edges only. Each pin is a 0.2 um wide, 0.8 um deep rectangle on the die edge, centred on a routing track. The pins of each group are spread evenly over a fraction of the core width (south) or over a span of the core height (west). The positions below are the centres of the first and last pin of each group in the PINS section of run R23's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +16,9 @@ Signal pins sit on the south and west edges only. Each pin is a 0.2 um wide, 0.8
    * - Edge
      - Group, in order
      - Layer
-     - First to last pin in R14 (um from the die's south-west corner)
-     - First to last pin in R14 (fraction of the die edge)
-     - Pin pitch in R14, about
+     - First to last pin in R23 (um from the die's south-west corner)
+     - First to last pin in R23 (fraction of the die edge)
+     - Pin pitch in R23, about
    * - south
      - ``smp_data[0]`` to ``smp_data[319]``, ``smp_valid``
      - Metal2
@@ -44,7 +44,7 @@ Signal pins sit on the south and west edges only. Each pin is a 0.2 um wide, 0.8
      - 0.0275 to 0.5063
      - 8.1 um
 
-The south spans are set as fractions of the core width (0.02 to 0.60, 0.61 to 0.64 and 0.70 to 0.96), counted from the core's west edge at x = 20.16 um. The west span starts 20 um above the core's lower edge (y = 42.68 um) and ends 20 um below the halo of the lowest SRAM, so its upper end follows the floorplan. In run R14 the lowest SRAMs start at y = 888.30 um and their halo is 5.04 um, so the span ends at y = 863.26 um.
+The south spans are set as fractions of the core width (0.02 to 0.60, 0.61 to 0.64 and 0.70 to 0.96), counted from the core's west edge at x = 20.16 um. The west span starts 20 um above the core's lower edge (y = 42.68 um) and ends 20 um below the halo of the lowest SRAM, so its upper end follows the floorplan. In run R23's final DEF the lowest SRAMs start at y = 888.30 um and their halo is 5.04 um, so the span ends at y = 863.26 um.
 
 The order of the pins is as follows:
 
@@ -54,15 +54,15 @@ The order of the pins is as follows:
 Supply
 ~~~~~~
 
-The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. Both supply pins are TopMetal1 straps that run north to south, 2.2 um wide, with one ``VDD`` and one ``VSS`` strap in every 50.4 um, a third of the chip's TopMetal2 pitch. The TopMetal1 sides of the block's power ring (5 um wide, next to the west and east edges) belong to the same pins. Run R14 has 52 ``VDD`` straps (x = 58.96 to 2629.36 um) and 53 ``VSS`` straps (x = 33.76 to 2654.56 um). The strap positions of the release will be those of its abstract.
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. Both supply pins are TopMetal1 straps that run north to south, 2.2 um wide, with one ``VDD`` and one ``VSS`` strap in every 50.4 um, a third of the chip's TopMetal2 pitch. The TopMetal1 sides of the block's power ring (5 um wide, next to the west and east edges) belong to the same pins. The supply pins of run R23's final DEF have 52 ``VDD`` straps (x = 58.96 to 2629.36 um) and 53 ``VSS`` straps (x = 33.76 to 2654.56 um). The strap positions of the release will be those of its abstract.
 
 The chip feeds the block from its own TopMetal2 grid:
 
 * TopMetal2 straps run east to west, one ``VDD`` and one ``VSS`` strap in every 151.2 um.
 * ``VDD`` straps lie a quarter pitch (37.8 um) and ``VSS`` straps three quarters of a pitch (113.4 um) above the core's lower edge, that is at y = 60.48 um and y = 136.08 um and every 151.2 um above.
-* A TopVia2 array must be placed at every crossing with a TopMetal1 strap of the same net. With eleven TopMetal2 straps of each net over the block, the R14 grid gives 572 such crossings on ``VDD`` and 583 on ``VSS`` (the ring sides are not counted). The sign-off configuration lists them as the supply feed points, generated from the block's grid by ``scripts/power_sources.py``, and they match R14's final DEF.
+* A TopVia2 array must be placed at every crossing with a TopMetal1 strap of the same net. With eleven TopMetal2 straps of each net over the block, the R23 grid gives 572 such crossings on ``VDD`` and 583 on ``VSS`` (the ring sides are not counted). The sign-off configuration lists them as the supply feed points, generated from the block's grid by ``scripts/power_sources.py``, and ``make power-sources-check`` finds that they match R23's final DEF.
 
-The block's share of the specification's IR-drop limit is 3 % of the supply on each rail, counted from these crossings. Run R14's static analysis, with ideal supplies at these 572 and 583 crossings, gave 0.144 % (1.73 mV) on ``VDD`` and 0.121 % (1.46 mV) on ``VSS`` at 1.2 V and 169.8 mW. These figures are estimates (see Estimates). The chip's own drop from its supply down to TopMetal2 comes on top of the block's drop, because the drops of the levels add. The chip must therefore hold its TopMetal2 at the crossings within what remains of the total budget after the block's 3 %.
+The block's share of the specification's IR-drop limit is 3 % of the supply on each rail, counted from these crossings. Run R23's static analysis, with ideal supplies at these 572 and 583 crossings, gave 0.14375 % (1.72 mV) on ``VDD`` and 0.10567 % (1.27 mV) on ``VSS`` at 1.2 V and 171.8 mW. These figures are estimates (see Estimates). The chip's own drop from its supply down to TopMetal2 comes on top of the block's drop, because the drops of the levels add. The chip must therefore hold its TopMetal2 at the crossings within what remains of the total budget after the block's 3 %.
 
 Routing layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,42 +95,42 @@ Clocks
      - probe controller
      - asynchronous to both
 
-``clk_core`` and ``clk_smp`` are not synchronized inside the block. The sample transfer from ``clk_smp`` to ``clk_core`` is an ordinary timed path, with one core period for setup and hold checked at the common edge. The block is timed with both clocks rising together at its pins. A ``clk_smp`` edge that reaches the block's pin ahead of ``clk_core`` takes from the transfer's hold margin, and one that comes late takes from its setup margin. In run R14 the transfer keeps a hold slack of only 0.054 ns at the fast corner and a setup slack of 2.027 ns at the slow corner (Skew schedule of mbf_tile, section Slack of the paths behind each offset), so the chip must deliver ``clk_smp`` aligned with ``clk_core`` at the pins and never ahead of it. The block's own schedule of its clock tree, which delays ``clk_smp`` to land just after the transfer registers, is given in the skew schedule (Skew schedule of mbf_tile, section Schedule).
+``clk_core`` and ``clk_smp`` are not synchronized inside the block. The sample transfer from ``clk_smp`` to ``clk_core`` is an ordinary timed path, with one core period for setup and hold checked at the common edge. The block is timed with both clocks rising together at its pins. A ``clk_smp`` edge that reaches the block's pin ahead of ``clk_core`` takes from the transfer's hold margin, and one that comes late takes from its setup margin. In run R23 the transfer keeps a hold slack of only 0.020 ns at the fast corner and a setup slack of 2.096 ns at the slow corner (Skew schedule of mbf_tile, section Slack of the paths behind each offset), so the chip must deliver ``clk_smp`` aligned with ``clk_core`` at the pins and never ahead of it. The block's own schedule of its clock tree, which is planned to delay ``clk_smp`` so that it lands just after the transfer registers, is given in the skew schedule (Skew schedule of mbf_tile, section Schedule).
 
 In scan shift all three clocks run at 25 MHz from one tester edge.
 
 Mean clock arrival
 ~~~~~~~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The SDC takes this arrival from ``at_mean_arrival``, which picks the register whose clock arrives nearest the mean of all registers of that clock (SRAMs and clock gates left out). The figures below are that mean, midway between early and late arrival, after the block's clock pin. They were measured on run R14's final database and its extracted SPEF with ``scripts/port_clock_arrival.tcl`` at commit 078a530, one OpenROAD session per corner in function mode. The last two columns give the range of the registers on the budgeted port paths.
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The SDC takes this arrival from ``at_mean_arrival``, which picks the register whose clock arrives nearest the mean of all registers of that clock (SRAMs and clock gates left out). The figures below are that mean, midway between early and late arrival, after the block's clock pin. They were measured on run R23's final database and its extracted SPEF with ``make port-clock-arrival`` (``scripts/port_clock_arrival.tcl``) at commit 74e30ad, one OpenROAD session per corner in function mode. The last two columns give the range of the registers on the budgeted port paths.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Registers
-     - Mean arrival in R14, slow
-     - Mean arrival in R14, fast
-     - Port registers in R14, slow
-     - Port registers in R14, fast
+     - Mean arrival in R23, slow
+     - Mean arrival in R23, fast
+     - Port registers in R23, slow
+     - Port registers in R23, fast
    * - ``clk_core``
      - 17,603
-     - 2.332 ns
-     - 1.000 ns
-     - 2.174 to 2.294 ns
-     - 0.928 to 0.985 ns
+     - 2.387 ns
+     - 1.022 ns
+     - 2.247 to 2.345 ns
+     - 0.963 to 0.998 ns
    * - ``clk_smp``
      - 326
-     - 2.519 ns
-     - 1.041 ns
-     - 2.477 to 2.589 ns
-     - 1.014 to 1.070 ns
+     - 2.385 ns
+     - 0.990 ns
+     - 2.336 to 2.469 ns
+     - 0.962 to 1.025 ns
    * - ``pclk``
      - 725
-     - 1.405 ns
-     - 0.596 ns
-     - 0.869 to 1.491 ns
-     - 0.362 to 0.624 ns
+     - 1.398 ns
+     - 0.593 ns
+     - 0.856 to 1.476 ns
+     - 0.355 to 0.620 ns
 
 The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and -40 C.
 
@@ -163,7 +163,7 @@ The budgets of the function mode are given below. Every input is driven by a ``s
      -
      - 16.0 / 0.0 ns
 
-For example, the samples of a period must be stable at the pins from the ``clk_smp`` edge until 25 ns after it reaches the block's registers, which in run R14 is 27.519 ns after the edge at the ``clk_smp`` pin at the slow corner. The beam outputs are valid 3.2 ns before the next ``clk_core`` edge at the block's registers, so the chip has 3.2 ns from the pin to its own capture, counted against that edge.
+For example, the samples of a period must be stable at the pins from the ``clk_smp`` edge until 25 ns after it reaches the block's registers, which in run R23 is 27.385 ns after the edge at the ``clk_smp`` pin at the slow corner. The beam outputs are valid 3.2 ns before the next ``clk_core`` edge at the block's registers, so the chip has 3.2 ns from the pin to its own capture, counted against that edge.
 
 The resets, ``test_mode``, ``scan_en`` and ``scan_in`` are static in function mode. Each keeps a bound of one core period (7.142 ns, clock latency ignored) and has no hold check. ``scan_out`` has the same bound. The clock uncertainties used for setup are 0.2143 ns on ``clk_core``, 1.7143 ns on ``clk_smp`` and 1.2 ns on ``pclk``, and 0.05 ns for hold, with 5 % early and late derates.
 
@@ -235,14 +235,14 @@ Scan
 
 The block has eight scan chains, each within one clock domain, from ``scan_in[i]`` to ``scan_out[i]``. Every flop is on a chain and the SRAMs are not scanned. In functional mode ``test_mode`` and ``scan_en`` must be held low. For shift both are high: ``test_mode`` bypasses the reset synchronizers and holds the SRAMs idle, and ``scan_en`` opens every clock gate. All three clocks shift at 25 MHz from one tester edge, and the resets are held still.
 
-The chains are stitched by the flow after placement, so their order changes with every layout, and the lengths of the release netlist come with its scan report. Run R14 (``build/c14/mbf_tile``, on R13's placement) stitched them as follows:
+The chains are stitched by the flow after placement, so their order changes with every layout, and the lengths of the release netlist come with its scan report. Run R23 keeps the chains that run R20's scan stitch made on its placement, as R21 did, and its scan report (``build/c23/mbf_tile/reports/scan_chains.txt``) gives them as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops in R14
+     - Flops in R23
    * - 0 to 5
      - ``clk_core``
      - 2,934, 2,934, 2,934, 2,933, 2,934, 2,934
@@ -253,7 +253,7 @@ The chains are stitched by the flow after placement, so their order changes with
      - ``pclk``
      - 725
 
-The ``clk_core`` chains are balanced to within two flops, and the longest chain sets the shift length (2,934 cycles in R14, 117.4 us at 25 MHz). A pattern shifted through all eight chains of run R14's final netlist in simulation (``make scan_sim_final`` at commit 5d65c80, SCAN SHIFT PASS). The shift simulation has not been repeated on R14's netlist. Only shift is constrained. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own.
+The ``clk_core`` chains are balanced to within two flops, and the longest chain sets the shift length (2,934 cycles in R23, 117.4 us at 25 MHz). A pattern was shifted through all eight chains of run R23's final netlist in simulation (``make scan_sim_final`` at commit 74e30ad, SCAN SHIFT PASS), and each chain returned it after its length in shifts. Only shift is constrained. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own.
 
 Estimates
 ---------
@@ -261,59 +261,40 @@ Estimates
 The kit's SRAM (``RM_IHPSG13_1P_256x64_c2_bm_bist``) has Liberty views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast corner, but its fast view is characterized at 1.32 V and -55 C, against -40 C for the standard cells. Its layout enters the block's timing and power analysis through its abstract and its Liberty only. The following figures rest on these models and are estimates:
 
 * every fast-corner figure that passes through an SRAM timing arc or pin, among them the SRAM clock latencies and offsets and the read and address side slacks at the fast corner in the skew schedule;
-* the power of 169.8 mW (run R14, typical corner, function workload), whose SRAM share of 36.8 mW comes from the SRAM's typical Liberty;
-* the IR drop of 0.144 % on ``VDD`` and 0.121 % on ``VSS`` (run R14), which uses that power and sees the SRAMs only through their abstract supply pins.
+* the power of 171.8 mW (run R23, typical corner, function workload), whose SRAM share of 36.6 mW comes from the SRAM's typical Liberty;
+* the IR drop of 0.14375 % on ``VDD`` and 0.10567 % on ``VSS`` (run R23), which uses that power and sees the SRAMs only through their abstract supply pins.
 
 Open items
 ----------
 
-The block is not signed off. Run R14's sign-off ended SIGNOFF FAIL with 23 checks passed, among them routing, antenna, the supply grid, LVS, power and IR, and the kit's main DRC rules gave no marker. Each miss is listed as pending with its figure:
+The block is not signed off. The release sign-off of run R23 (``signoff run signoff/mbf_tile.toml --release``) was stopped when the machine ran out of memory, and it wrote no report. The figures below therefore come from the whole run with ``--record`` on the same database at commit 74e30ad, and the release run's checks that did finish, among them slack and electrical, give the same figures. The whole run ended SIGNOFF FAIL with 27 checks passed, among them routing, antenna, the supply grid, LVS, power, IR, the clocks and the port buffers, and its DRC gave no marker on 862 KLayout rules. Each miss is listed as pending with its figure:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure in R14
+     - Figure in R23
      - Limit
    * - Setup, function mode, slow corner
-     - -1.650 ns on 988 of 38,100 endpoints, TNS -300 ns. The worst path runs from bank 1's ``frame_slot[0]`` register to its SRAM's ``A_ADDR[0]`` through an ``a221oi_1`` and a ``nand4_1`` that drive 0.166 and 0.112 pF of routed wire.
+     - -0.37299 ns on 107 of 38095 endpoints, 16.94 ns in all. The worst path runs from ``u_memory.u_request_pass.compare_sum[25]_reg/Q`` to ``u_memory.g_bank[0].u_arbiter.g_late[1].slot_q[8]_reg/D``.
      - 0 ns
    * - Hold, scan shift, fast corner
-     - -0.045 ns on 1 of 37,521 endpoints (``scan_in[5]`` to ``u_memory.g_bank[1].u_arbiter.term_count[3]_reg/SCD``)
+     - -0.051192 ns on 4 of 37521 endpoints, 0.07196 ns in all (``u_apb.g_beam[12].g_present.focus[9]_reg/Q`` to ``u_commit.capture_focus[153]_reg/D``)
      - 0 ns
    * - Slew, slow corner
-     - 212 pins over, worst 3.768 ns (``ANTENNA_137/A`` on ``g_beam[0].g_subaperture[1].g_lane[0].lane_window_data[8]_reg/D``)
+     - 14 pins over, worst 3.06 ns (``_094351_/A2`` and ``_124616_/A``)
      - 2.507 ns
    * - Capacitance, slow corner
-     - 209 pins over, worst 419.5 fF (``u_transfer.sample_data[108]_reg/Q``)
-     - 300 fF
-   * - Slew, typical corner
-     - 14 SRAM ``A_DIN`` pins over, worst 0.682 ns
-     - 0.476 ns
-   * - Capacitance, typical corner
-     - 87 pins over, worst 375.6 fF
-     - 300 fF
-   * - Slew, fast corner
-     - 3 pins over, worst 0.391 ns on an SRAM ``A_DIN`` pin
-     - 0.38 ns
-   * - Capacitance, fast corner
-     - 15 pins over, worst 331.8 fF
-     - 300 fF
-   * - Port buffers
-     - 4 ports (``scan_in[0]``, ``scan_in[1]``, ``scan_in[5]``, ``scan_in[7]``) reach logic with no buffer between
-     - none
-   * - Clock-pin slew, typical corner
-     - 164.1 ps on 2 of 18,654 clock pins (worst ``u_memory.u_request_pass.g_shared[29].start_q[0]_reg/CLK``)
-     - 150 ps
-   * - Run record
-     - The record still holds run R1's figures (setup -2.904 ns, wire 8.99 m), which R14's leave (setup -1.650 ns, hold -0.045 ns, wire 10.70 m, cell area 2.238 mm2, excepted endpoints 33,308). It is rewritten only by a whole run with ``--record`` on the release database.
-     - the record's tolerance
+     - 3 pins over, worst 69.03 fF (``u_memory.g_bank[2].u_bank.u_ram.u_macro/A_DOUT[14]``), then 65.15 fF (``u_memory.g_bank[0].u_bank.u_ram.u_macro/A_DOUT[12]``)
+     - 64 fF
 
-The slew and capacitance figures are the same in function and scan shift mode. The macros, DRC and exceptions checks and the function-mode hold item also failed, but only because they still carried pending rows for misses that R14 no longer has. Those rows have since been removed.
+The slew and capacitance figures are the same in function and scan shift mode, and the typical and fast corners have no pin over. The function-mode hold item and the record check also failed, but only because they still carried pending rows for misses that R23 no longer has. Function-mode hold passes at every corner. The whole run wrote its 16 recorded figures to the run record instead of comparing them, so the record has not been checked against a release run of R23.
 
-The setup and electrical misses are those of the routed database. The ECO stage, which repairs them after routing, did not converge on R14 (its reroute was stopped), and the final stage ran without it. Sign-off also left some things unchecked:
+The setup and electrical misses are those that the ECO stage left on R23. Sign-off also left some things unchecked:
 
-* The kit's extra DRC rules were not run, because the release mode skips them above 10,000 cells, and density was not checked.
+* Density was not checked.
 * The SRAMs are black boxes in DRC and LVS.
 
-Beyond sign-off, run R14 misses one of the project's own clock targets. At the slow corner the latest ``clk_core`` sink arrives at 2.756 ns against 2.7 ns. The other twelve targets pass at the slow corner (register skew 0.479 ns against 0.6 ns, each SRAM lead within 0.15 ns of plan, the ``clk_smp`` skew and its lag behind the transfer registers, and hold buffers at 1.538 % of the standard-cell area), and all targets pass at the fast corner. ``clk_smp`` lands 0.223 ns (slow) and 0.066 ns (fast) after the transfer registers, against 0.1 ns planned (Skew schedule of mbf_tile, section Schedule). Every figure taken from run R14 here will be replaced by the release run's.
+The whole run does not skip the kit's extra DRC rules, which the release mode skips above 10,000 cells. Because the release run did not finish, the release mode's verdict and its results for DRC, LVS, power, IR and the other late checks were not obtained on R23.
+
+Beyond sign-off, run R23 misses one of the project's own clock targets (``make clock-targets`` at commit 74e30ad). At the slow corner the latest ``clk_core`` sink arrives at 2.783 ns against 2.7 ns. The other twelve targets pass at the slow corner (register skew 0.418 ns against 0.6 ns, each SRAM lead within 0.15 ns of plan, the ``clk_smp`` skew, the worst ``clk_smp`` to transfer register pair at 0.258 ns against 0.5 ns, and hold buffers at 1.582 % of the standard-cell area), and all targets pass at the fast corner. On average ``clk_smp`` lands 0.013 ns (slow) and 0.030 ns (fast) ahead of the transfer registers, where 0.1 ns after them is planned (Skew schedule of mbf_tile, section Schedule).

@@ -140,7 +140,10 @@ at commit 6cca915 (excerpt in ``runs/r22-signoff.txt``), against R21's ``--relea
      - 5 pins
      - 1 pin (an SRAM ``A_DIN``, 0.540 ns)
 
-R22_SIGNOFF_REST
+Every other check that ran passed (25, among them LVS, IR, routing, antennas, clocks, gate-level
+simulation and equivalence), and the function-mode hold item failed only on its stale pending row.
+A run without ``--release`` includes the kit's extra DRC rules; it was stopped in them after about
+two hours to free the machine for R23's sign-off, so R22 has no DRC result and no verdict.
 
 Shift-mode hold behind the function mode's exceptions
 -----------------------------------------------------
@@ -164,10 +167,36 @@ session was not written, so the ECO leaves such misses.
 R23: the ECO stage in two passes
 --------------------------------
 
-Flow commit fc64db9 runs the stage twice (``ECO_PASS``): the plan pass repairs and legalizes as
-above, lists the routed nets that change (``eco_plan_nets.txt``) and writes nothing else; the
-apply pass destroys those nets' wires, then starts the incremental route and repeats the same
-repair, which reads only the SPEF and the placement, and routes what changed. R23 runs it on a
-fresh copy of R21's databases in ``build/c23``.
+Flow commit fc64db9 runs the stage twice (``ECO_PASS``). The plan pass repairs and legalizes as
+above, lists the routed nets that change (``eco_plan_nets.txt``) and writes nothing else. The
+apply pass destroys those nets' wires, then starts the incremental route, repeats the same
+repair (it reads only the SPEF and the placement) and routes what changed. R23 runs it at flow
+commit 5b9cad3 on a fresh copy of R21's databases in ``build/c23``
+(``make BUILD=build/c23/mbf_tile NUM_THREADS=8 ROUTE_THREADS=11 eco``, then ``gds``).
 
-R23_RESULTS
+The apply pass repeated the plan exactly: 1,099 nets change, none of the routed ones outside the
+plan, and the 657 planned wires were destroyed before the route started.
+
+.. code-block:: text
+
+                                  R22 (one pass)          R23 (two passes)
+   incremental route resources    1,805,960               1,828,426
+   incremental route demand       41,300                  26,336
+   incremental route overflow     12                      0
+   detailed route iterations      12,118 ... 0 (15)       8,744  1,101  1,077  42  10  10  0
+   antenna rounds                 12 nets, then 0         11 nets (375 ... 0), then 0
+   nets grown by over 20 fF       189                     113
+   grown to over twice, > 10 fF   65                      11
+   growth over all common nets    25.8 pF                 9.4 pF
+   wire                           10.86 m                 10.79 m
+   after the ECO (flow's extraction)
+     setup, slow corner           -0.844 ns, TNS -78.2    -0.645 ns, TNS -47.6
+     hold, fast corner            +0.017 ns               +0.017 ns
+
+The reroute still lengthens some buffered nets (``read_pair[14]`` of bank 5 from 0.138 to
+0.395 pF), and the worst path is the same as R22's: ``compare_sum[25]_reg``, resized and
+rerouted, drives 0.376 pF where it drove 0.241 pF. Why those nets still detour with their own
+wires gone was not read. The stage took 75 minutes (08:06 to 09:21 at 11 threads, 10 of them in the plan pass), the final stage and GDS 8 minutes more.
+
+R23's sign-off (``runs/r23-signoff.txt``): the whole run with ``--record`` at commit 74e30ad ended SIGNOFF FAIL with 27 checks passed; setup -0.373 ns on 107 endpoints, scan-shift hold -0.051 ns on 4, 14 slew and 3 capacitance pins at the slow corner, DRC clean on 862 rules. The ``--release`` run beside it was killed by the out-of-memory killer and left no verdict.
+

@@ -321,12 +321,12 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 15eb732
      - R21's routed database through the ECO stage in two passes (flow commit 5b9cad3, ``build/c23``, 11 threads), made final
      - 90,738
-     - R23_WNS
-     - R23_TNS
-     - R23_HOLD
+     - -0.645 after the ECO; -0.373 at sign-off
+     - -47.6 after the ECO; -16.9 at sign-off
+     - +0.017 func; shift -0.051 at sign-off
      - 0 (incremental route)
-     - R23_DRC
-     - R23_AREA
+     - 0 (router); sign-off DRC clean
+     - 3,024,095
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
