@@ -28,7 +28,7 @@ export LANE_REGISTERS ACCUMULATOR_REGISTERS
 export PLATFORM_RC
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTANCE SRAM_BRANCH_DISTANCE CTS_SKEW_TARGET SRAM_CLOCK_LEAD SMP_CLOCK_LAG HOLD_SLACK_MARGIN
 export FINAL_INPUT
-export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN PYTHON ANTENNA_RATIO_MARGIN GR_ANTENNA_ITERATIONS GR_SLEW_MARGIN GR_CAP_MARGIN ANTENNA_ROUNDS DETAIL_ROUTE_END_ITER FILL_CELLS CLOCK_LAYERS RCX_RULES
+export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ECO_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_ELECTRICAL_MARGIN PYTHON ANTENNA_RATIO_MARGIN GR_ANTENNA_ITERATIONS GR_SLEW_MARGIN GR_CAP_MARGIN ANTENNA_ROUNDS DETAIL_ROUTE_END_ITER FILL_CELLS CLOCK_LAYERS RCX_RULES
 
 .PHONY: function xcheck reset-use all synth floorplan place cts route_global route eco final gds test ci ci-flow clean FORCE
 
@@ -87,7 +87,7 @@ $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
 	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_THREADS DETAIL_ROUTE_END_ITER)
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/eco_electrical.tcl scripts/spef_redrive.py flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ECO_SETUP_SLACK_MARGIN TNS_END_PERCENT ECO_HOLD_SLACK_MARGIN FILL_CELLS DETAIL_ROUTE_END_ITER ROUTE_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS)
+	$(call stamp,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_shift_hold.tcl flow/eco_report.tcl flow/eco_electrical.tcl scripts/spef_redrive.py flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ECO_SETUP_SLACK_MARGIN TNS_END_PERCENT ECO_HOLD_SLACK_MARGIN ECO_ELECTRICAL_MARGIN FILL_CELLS DETAIL_ROUTE_END_ITER ECO_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS)
 
 $(STAMPS)/final: $(BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(SRAM_BAND_LIST) $(TIMING) $(RCX_RULES),SRAM FINAL_INPUT)
@@ -154,11 +154,13 @@ $(BUILD)/4_1_route_global.odb: $(STAMPS)/route_global
 $(BUILD)/5_route.odb: $(STAMPS)/route_detail
 	$(call openroad_stage,flow/route_detail.tcl,route_detail,$(ROUTE_THREADS))
 
-# The ECO repairs what is left on extracted parasitics and reroutes the nets it touches. Four
-# sessions: extraction of the routed database, the ECO's plan pass (which nets change), its
-# apply pass (repair and reroute), and extraction of the ECO's database.
+# The ECO repairs what is left on extracted parasitics and reroutes the nets it touches. Five
+# sessions: extraction of the routed database, the scan-shift hold list (shift constraints
+# alone), the ECO's plan pass (which nets change), its apply pass (repair and reroute), and
+# extraction of the ECO's database.
 $(BUILD)/5_1_eco.odb: $(STAMPS)/eco
 	$(call openroad_stage,flow/eco_extract.tcl,eco_extract)
+	$(call openroad_stage,flow/eco_shift_hold.tcl,eco_shift_hold)
 	cp flow/eco.tcl $(BUILD)/scripts/eco.tcl
 	ECO_PASS=plan openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco_plan.log
 	ECO_PASS=apply openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco.log

@@ -80,7 +80,9 @@ utl::redirectFileEnd
 # 60 minutes and logged nothing. A whole global route instead (tried on R11d's database) gave
 # every net a new guide, and the detailed router then routed every net again (10 % of its first
 # iteration in 12 minutes on four threads), which is no ECO.
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+# The routed wires are obstacles to the incremental route already, so it takes the ECO's own
+# layer adjustments (ECO_LAYER_ADJUSTMENT, none), not the routing stage's reserves (E33).
+foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 if {![grt::have_routes]} {
@@ -151,6 +153,7 @@ if {$pass eq "apply"} {
   global_route -start_incremental
 }
 buffer_bare_inputs eco
+eco_electrical_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_electrical_by_driver slow
 eco_redrive_parasitics electrical
 slack_line "after slew and capacitance by driver"
@@ -176,6 +179,39 @@ utl::redirectFileEnd
 # cannot be unset (E32: setup -12.920 ns from scan_in).
 read_constraints $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+# The shift-mode hold misses that this session cannot see come from flow/eco_shift_hold.tcl,
+# which read the shift constraints alone. A listed register input gets its delay cell only where
+# this session finds no hold path to it (the function mode's exception hides it); one with a
+# hold path here was in reach of the repair above and is left to it.
+proc eco_insert_shift_hold {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $file]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  set index 0
+  set seen 0
+  foreach line $lines {
+    if {[string match "#*" $line] || [string match "pin\t*" $line]} continue
+    lassign [split $line "\t"] name cell
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "eco: shift-hold endpoint $name is not in the database"
+    }
+    if {[llength [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]]} {
+      incr seen
+      continue
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_shift_hold_$index -net_name eco_shift_hold_net_$index
+    incr index
+  }
+  puts "eco: $index delay cells for scan-shift hold from [file tail $file]; $seen listed inputs have a hold path here and are left to repair_timing"
+}
+eco_insert_shift_hold $build/eco_shift_hold.tsv
+slack_line "after the scan-shift hold cells, shift constraints on top"
 legalize_changed $masters_before
 check_placement -verbose
 

@@ -71,6 +71,58 @@ proc eco_redrive_parasitics {tag} {
   return $count
 }
 
+# MARGIN
+# The stage judges slew and capacitance on the flow's extraction and sign-off on its own, and
+# the stage's later steps (setup resizing of the loads, rerouting) add to nets that it has
+# passed. On R23 four drivers whose nets the stage had not rerouted (0.120 to 0.163 pF), under
+# the slew limit of 2.507 ns before the stage, came to 2.53 to 2.60 ns at sign-off; and the SRAM
+# output u_memory.g_bank[0].u_bank.u_ram.u_macro/A_DOUT[12], with the same 62.0 fF of wire here
+# before and after the stage, read 65.15 fF at sign-off against 64. So the repair works to limits
+# ECO_ELECTRICAL_MARGIN percent under the libraries':
+# - slew: a design limit under the standard cells' default_max_transition of the slow library
+#   (OpenSTA takes the lower of it and a pin's own limit; E33: 77 pins over on R21's routed
+#   database at 2.507 ns, 166 at 2.257);
+# - capacitance at the SRAM outputs, whose limit (max_capacitance of the bus in the SRAM's slow
+#   Liberty) OpenSTA does not lower for a set_max_capacitance on the pin (E33: 8 pins over
+#   either way), so those pins are read here from their nets. Other cells' capacitance limits
+#   are far above their nets and keep no margin.
+proc eco_liberty_number {file pattern} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp $pattern $text -> value] || ![string is double -strict $value]} {
+    error "eco electrical: '$pattern' not found in $file"
+  }
+  return $value
+}
+set ::eco_sram_output_limit ""
+proc eco_electrical_margin {percent} {
+  set factor [expr {1.0 - $percent / 100.0}]
+  set cell_lib [lindex $::env(SLOW_LIBS) 0]
+  set slew [eco_liberty_number $cell_lib {default_max_transition\s*:\s*([0-9.]+)}]
+  set_max_transition [expr {$slew * $factor}] [current_design]
+  set sram_lib [lsearch -inline $::env(SLOW_LIBS) "*/$::env(SRAM)_*"]
+  set cap [eco_liberty_number $sram_lib {bus\(A_DOUT\)[^\}]*max_capacitance\s*:\s*([0-9.]+)}]
+  set ::eco_sram_output_limit [expr {$cap * $factor}]
+  puts [format "eco electrical: margin %s %%: slew limit %.4f ns (library %.4f), SRAM output capacitance %.4f pF (library %.4f)" \
+    $percent [expr {$slew * $factor}] $slew $::eco_sram_output_limit $cap]
+}
+# SRAM output pins whose net (pins and wire, extracted) is over the lowered limit.
+proc eco_sram_output_pins {corner} {
+  if {$::eco_sram_output_limit eq ""} {
+    return {}
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $::env(SRAM)"] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {[$net capacitance [sta::find_scene $corner] max] > $::eco_sram_output_limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
 proc eco_violating_pins {corner} {
   set file [file join $::reports eco_electrical_$corner.rpt]
   utl::redirectFileBegin $file
@@ -91,7 +143,9 @@ proc eco_violating_pins {corner} {
   if {$unread} {
     error "eco electrical: $unread violation lines in $file not read"
   }
-  return [lsort -unique $pins]
+  set sram [eco_sram_output_pins $corner]
+  puts "eco electrical: [llength $sram] SRAM outputs over the lowered capacitance limit"
+  return [lsort -unique [concat $pins $sram]]
 }
 
 proc eco_stronger_master {master load} {

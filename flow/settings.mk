@@ -144,6 +144,14 @@ DETAIL_ROUTE_END_ITER := 64
 # Congestion iterations of the ECO stage's incremental global route. What overflow is left goes
 # to the detailed router, which resolves it locally.
 ECO_CONGESTION_ITERATIONS := 10
+# Layer adjustments of the ECO stage's incremental global route. On a routed database that route
+# counts every routed wire as an obstacle already (E29), so the routing stage's reserves
+# (ROUTE_LAYER_ADJUSTMENT) would be taken a second time on top of the real wires. E33, on R21's
+# routed database with a buf_4 put at the driver of 200 of the nets that R23's ECO rerouted: with
+# the routing stage's reserves their global routes came to 116,942 um, 1.78 times their 65,528 um
+# of half-perimeter; with none, to 71,863 um (1.10 times). With the reserves, R23's ECO had taken
+# the buffered net u_memory.g_bank[5].u_bank.read_pair[14] from 0.138 to 0.395 pF.
+ECO_LAYER_ADJUSTMENT := Metal2 0 Metal3 0 Metal4 0 Metal5 0
 # A logic cell on a failing path whose own delay and wire take more than this (ns, slow corner,
 # extracted) gets a buffer after it in the ECO stage; at most ECO_DRIVER_BUFFER_LIMIT of them.
 ECO_DRIVER_BUFFER_DELAY := 0.6
@@ -154,6 +162,10 @@ ECO_DRIVER_BUFFER_LIMIT := 1000
 # of hold margin covers what the ECO's new short nets add; setup gets 0.05 ns for the same.
 ECO_SETUP_SLACK_MARGIN := 0.05
 ECO_HOLD_SLACK_MARGIN  := 0.02
+# Percent under the libraries' slew limit and the SRAM outputs' capacitance limit to which the
+# ECO stage's electrical repair works (flow/eco_electrical.tcl, MARGIN): on R23 sign-off read
+# pins that the stage had passed up to 3.7 % over in slew and 1.8 % over in capacitance.
+ECO_ELECTRICAL_MARGIN  := 10
 # Rounds of diode repair and rerouting after the first detailed route.
 ANTENNA_ROUNDS       := 3
 # The database that the final stage starts from: the ECO stage's. Rewritten, the stage took R21
