@@ -116,7 +116,8 @@ proc eco_sram_output_pins {corner} {
   foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $::env(SRAM)"] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
-    if {[$net capacitance [sta::find_scene $corner] max] > $::eco_sram_output_limit} {
+    # The net's pin and wire capacitance in farads; the limit is in the Liberty's pF.
+    if {[$net capacitance [sta::find_scene $corner] max] * 1e12 > $::eco_sram_output_limit} {
       lappend pins [get_full_name $pin]
     }
   }
