@@ -6,11 +6,11 @@
 
 Run R23's final database: the eight SRAMs stand upright against the north edge in facing pairs, each channel holding its pair's bank logic and opening south onto the lanes, the request pass and the sample capture (implementation plan, section Floorplan).
 
-**Status: not signed off.** Release 1.0 (tag `v1.0`) is run R23, not signed off. `signoff run --record` (a whole run, not `--release`) on R23 at commit 74e30ad ended SIGNOFF FAIL: 27 checks passed, among them LVS, DRC with all 862 rules including the kit's extra ones (no marker; density not checked), IR, routing, antennas, clocks, gate-level simulation and equivalence. Setup (-0.373 ns on 107 endpoints) and scan-shift hold (-0.051 ns on 4 endpoints) fail, slew and capacitance are open (14 and 3 pins at the slow corner), and slack and record also failed on pending rows that R23 no longer needs (function-mode hold, R1's record); the run wrote its figures to `runs/signoff.csv` (`runs/r23-signoff.txt`). The `--release` run started beside it was killed by the out-of-memory killer after the slack and electrical checks, which gave the same figures; it has no verdict.
+**Status: not signed off.** Release 1.0 (tag `v1.0`) is run R23, not signed off. `signoff run --record` (a whole run, not `--release`) on R23 at commit 74e30ad ended SIGNOFF FAIL: 27 checks passed, among them LVS, DRC with all 862 rules including the kit's extra ones (no marker; density not checked), IR, routing, antennas, clocks, gate-level simulation and equivalence. Setup (-0.373 ns on 107 endpoints) and scan-shift hold (-0.051 ns on 4 endpoints) fail, slew and capacitance are open (14 and 3 pins at the slow corner), and slack and record also failed on pending rows that R23 no longer needs (function-mode hold, R1's record); the run wrote its figures to `runs/signoff.csv` (`runs/r23-signoff.txt`). `signoff run --release` on R23, run alone afterwards from a checkout of `v1.0`, ended SIGNOFF FAIL with the same 27 checks passed and slack, electrical and record failed (record only on its stale pending row).
 
 ## Targets and results
 
-Figures name their run. Bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants` on RTL 15eb732 (run S1) and agree with the release run. Layout figures come from run R23: R20's stages from a clean checkout (commit 48318ee) up to scan-shift hold, R21's global and detailed route (commit d505b02), then the ECO stage at commit 5b9cad3 and the final stage, all in `build/c23` on RTL 15eb732 (records R21, R22 and R23). Sign-off figures come from `signoff run signoff/mbf_tile.toml --release -D build=build/c23/mbf_tile` at commit 74e30ad; the whole `--record` run at the same commit (`runs/r23-signoff.txt`), since the `--release` run did not finish, and the clock targets from `make clock-targets` at the same commit.
+Figures name their run. Bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants` on RTL 15eb732 (run S1) and agree with the release run. Layout figures come from run R23: R20's stages from a clean checkout (commit 48318ee) up to scan-shift hold, R21's global and detailed route (commit d505b02), then the ECO stage at commit 5b9cad3 and the final stage, all in `build/c23` on RTL 15eb732 (records R21, R22 and R23). Sign-off figures come from the whole `signoff run --record` on R23 at commit 74e30ad and agree with `signoff run --release` at `v1.0` (`runs/r23-signoff.txt`); the clock targets come from `make clock-targets` at commit 74e30ad.
 
 | Target | Limit | Measured (R23) | Source |
 |---|---|---|---|
@@ -28,7 +28,7 @@ Figures name their run. Bench, coverage and mutant figures come from `signoff ru
 | clk_core skew, SRAM leads, clk_smp, hold buffers | as planned | all pass (skew 0.418 ns, hold buffers 1.582 %) | `make clock-targets` |
 | LVS, DRC (862 rules), IR | clean | pass | signoff |
 | Scan shift, final netlist | every chain | 8 of 8 | `make scan_sim_final` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed | `runs/r23-signoff.txt` |
+| Whole sign-off, release sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, both | `runs/r23-signoff.txt` |
 
 ## Closed and open
 
@@ -47,7 +47,7 @@ Open (each sign-off miss in `signoff/pending` with its figure and cause):
 * Scan-shift hold -0.051 ns on 4 endpoints: the function mode's hold exceptions hide them from the ECO stage (E31), and reading the shift SDC first does not work (E32).
 * Slew and capacitance: 14 and 3 pins at the slow corner, among them SRAM `A_DOUT` pins at 69 fF against 64.
 * clk_core insertion 2.783 ns against 2.7 at the slow corner (R14 2.756, R21 2.781).
-* The `--release` run on R23 did not finish (killed by the out-of-memory killer beside the whole run); `make signoff` from a clean checkout was not run (it does not fit one session). The whole run's record rewrite is committed but the record check of the next run is not yet seen passing.
+* `make signoff` from a clean checkout was not run: the stages to GDS took about 12 hours over several sessions (R20 to R23), and a whole sign-off run with the kit's extra DRC rules over 2 hours, which do not fit one session.
 * Four mutants survive, each with a written argument that no port shows it (record and earlier notes).
 
 ## Tools
