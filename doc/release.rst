@@ -17,7 +17,7 @@ The stage databases of R20 and R21 were copied into R23's build folder with thei
 Sign-off
 --------
 
-``signoff run --record`` (a whole run, not ``--release``) on R23 at commit 74e30ad ended SIGNOFF FAIL: 27 checks passed, among them LVS, DRC with all 862 rules including the kit's extra ones (no marker; density not checked), IR, routing, antennas, clocks, gate-level simulation and equivalence. Setup (-0.373 ns on 107 endpoints) and scan-shift hold (-0.051 ns on 4 endpoints) fail, slew and capacitance are open (14 and 3 pins at the slow corner), and slack and record also failed on pending rows that R23 no longer needs (function-mode hold, R1's record); the run wrote its figures to ``runs/signoff.csv`` (``runs/r23-signoff.txt``). The ``--release`` run started beside it was killed by the out-of-memory killer. It was run again alone from a checkout of the tagged commit (``signoff run signoff/mbf_tile.toml --release -D build=.../build/c23/mbf_tile -j 11``, 36 minutes): SIGNOFF FAIL, 27 checks passed (DRC on the release rules, 590 of them, and LVS among them), failed slack (setup -0.373 ns on 107 endpoints, scan-shift hold -0.051 ns on 4, and a stale pending row for function-mode hold), electrical (14 slew and 3 capacitance pins at the slow corner) and record (its figures agree with ``runs/signoff.csv``; it failed only on the pending row of R1's record, which then had nothing under it). The run notes that the kit's extra rules were not run in a release of over 10,000 cells (``runs/r23-signoff.txt``).
+``signoff run --record`` (a whole run, not ``--release``) on R23 at commit 74e30ad ended SIGNOFF FAIL: 27 checks passed, among them LVS, DRC with all 862 rules including the kit's extra ones (no marker; density not checked), IR, routing, antennas, clocks, gate-level simulation and equivalence. Setup (-0.373 ns on 107 endpoints) and scan-shift hold (-0.051 ns on 4 endpoints) fail, slew and capacitance are open (14 and 3 pins at the slow corner), and slack and record also failed on pending rows that R23 no longer needs (function-mode hold, R1's record); the run wrote its figures to ``runs/signoff.csv`` (``runs/r23-signoff.txt``). The ``--release`` run started beside it was killed by the out-of-memory killer. It was run again alone from a checkout of the tagged commit (``signoff run signoff/mbf_tile.toml --release -D build=.../build/c23/mbf_tile -j 11``, 36 minutes): SIGNOFF FAIL, 27 checks passed (DRC on the release rules, 590 of them, and LVS among them), failed slack (setup -0.373 ns on 107 endpoints, scan-shift hold -0.051 ns on 4), electrical (14 slew and 3 capacitance pins at the slow corner) and record (its figures agree with ``runs/signoff.csv``; it failed only on the pending row of R1's record, which then had nothing under it). The run notes that the kit's extra rules were not run in a release of over 10,000 cells (``runs/r23-signoff.txt``).
 
 The project's own checks on the release database (``make -k project-checks`` at commit 74e30ad):
 
