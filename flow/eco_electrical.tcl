@@ -219,13 +219,15 @@ proc repair_electrical_by_driver {corner} {
       continue
     }
 
-    dict set drivers [[$driver getInst] getName] [list $dbnet $driver]
+    # Keyed by the driver's pin: an SRAM drives many violating nets from one instance.
+    dict set drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" [list $dbnet $driver]
   }
   set resized 0
   set buffered 0
-  foreach inst_name [lsort [dict keys $drivers]] {
-    lassign [dict get $drivers $inst_name] dbnet driver
+  foreach driver_name [lsort [dict keys $drivers]] {
+    lassign [dict get $drivers $driver_name] dbnet driver
     set inst [$driver getInst]
+    set inst_name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match eco_* $inst_name] && ![regexp {^sg13g2_buf_[0-9]+$} $master]} {
       dict incr skipped "an ECO buffer already"
