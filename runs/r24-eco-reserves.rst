@@ -75,3 +75,41 @@ first electrical pass and still found 14 SRAM outputs over the limit in its seco
 kept one violating pin per instance, so each SRAM got one buffer however many of its outputs
 were over (fixed in e48b49a, drivers keyed by pin). Both starts were stopped in the plan pass,
 before anything was written; R24 is the third start, at e48b49a.
+
+The run
+-------
+
+The third start ran from 13:28 to 14:48 (11 threads; the shift-hold session 4 minutes, the plan
+pass 13), the final stage and GDS to 14:55. Against R23, from the same routed database:
+
+.. code-block:: text
+
+                                  R23                       R24
+   shift-hold session             (none)                    184 inputs listed, 12 hidden ones given a delay gate
+   electrical repair, first pass  (no margin)               192 pins, 97 drivers: 21 resized, 76 buffered
+   electrical repair, second pass                           3 pins, 1 driver buffered; no SRAM output over 57.6 fF
+   before the route (plan pass)   setup +0.051 ns           setup +0.051 ns, hold +0.020 ns
+   planned nets / changed nets    657 / 1,099               716 / 1,205
+   incremental route resources    1,828,426                 2,383,218
+   incremental route overflow     0                         0
+   detailed route iterations      8,744 ... 0 (7)           7,844 1,201 1,163 41 4 4 0
+   antenna rounds                 11 nets, then 0           11 nets (210 17 7 0), then 0
+   nets grown by over 20 fF       113                       54
+   grown to over twice, > 10 fF   11                        2
+   growth over all common nets    9.4 pF                    1.5 pF
+   area                           3,024,095 um2             3,025,147 um2
+   after the ECO (flow's extraction)
+     setup, slow corner           -0.645 ns, TNS -47.6      -0.013 ns, TNS -0.023
+     hold, fast corner            +0.017 ns                 +0.018 ns
+
+Sign-off, ``signoff run --only slack,electrical --record`` on ``build/c24`` at commit e48b49a
+(six minutes): both groups pass every item but the pending rows that R24 no longer needs. Setup
++0.053 ns at the slow corner (R23 -0.373), hold +0.029 ns (function and shift mode, fast
+corner; R23 shift -0.051), no slew, capacitance or fanout pin over at any corner (R23: 14 and 3
+at the slow corner). The run wrote its slack figures to ``runs/signoff.csv``; those rows, the
+setup, shift-hold and electrical rows of the pending list went (commit 6767769).
+
+The project's checks (``make -k project-checks BUILD=build/c24/mbf_tile NUM_THREADS=4`` at
+e48b49a): scan shift through all 8 chains, the floorplan check and the supply feed points pass;
+the clock targets pass at the fast corner and miss one at the slow corner, the latest clk_core
+sink at 2.782 ns against 2.7 (R23 2.783). The ECO does not touch the clock tree.

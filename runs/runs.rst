@@ -327,6 +327,16 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 0 (incremental route)
      - 0 (router); sign-off DRC clean
      - 3,024,095
+   * - R24
+     - 15eb732
+     - R21's routed database through the ECO stage with no layer reserves in its incremental route, a scan-shift hold session and a 10 % electrical margin (flow commit e48b49a, ``build/c24``, 11 threads), made final
+     - 90,738
+     - -0.013 after the ECO; +0.053 at sign-off
+     - -0.023 after the ECO; 0 at sign-off
+     - +0.018 func (after the ECO); +0.029 func and shift at sign-off
+     - 0 (incremental route)
+     - 0 (router)
+     - 3,025,147
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -373,3 +383,4 @@ Records
 * R20: the current flow routed from a clean checkout, and its sign-off without the ECO stage: detailed route and antenna rounds to zero, routed setup -1.811 ns through weak gates on long nets, the global-route estimate against extraction (E22: long nets extract 16 % over their estimate at the median), and antenna repair on a fresh read of the guides stopping in the router (E20); then the ECO stage on R20, measured in a session of its own: setup -1.811 ns to -3.972 ns, because its electrical repair judges the nets it makes without wire (E23, E24) and its incremental global route sends changed nets on long detours (E25).
 * R21: a slew and capacitance margin in the global-route stage's electrical repair: global route ends at -0.091 ns (R20: -0.339 ns), routed setup -0.990 ns (R20: -1.811 ns), the worst path again a weak gate of the lane window select on a long net.
 * R22 and R23: the ECO stage rewritten. Slew and capacitance by driver instead of repair_design, each buffered net's extracted wire put behind its buffer (E26: OpenSTA leaves it on the driver's side), unchanged cells locked, and no rule to reroute SRAM and port nets; R22 reaches -0.600 ns at sign-off (R21 -0.916 ns), but its rerouted nets detour around their own old wires, which the incremental global route counts as obstacles (E28, E29); R23 runs the stage in two passes so that those wires are gone before the route starts. The function mode's hold exceptions hide shift-mode hold misses from the ECO (E31), and reading the shift SDC first leaves its port delays behind (E32).
+* R24: the ECO stage's incremental route without the routing stage's reserves, which it had taken on top of the routed wires (E33: the rerouted nets came to 1.78 times their half-perimeter with them and 1.10 without), scan-shift hold from a session with the shift constraints alone, and a 10 % slew and SRAM-output capacitance margin; setup +0.053 ns and hold +0.029 ns at sign-off, no electrical pin over (record R24).
