@@ -116,17 +116,17 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - Run R1 stopped the detailed router after iteration 1 with 68,726 violations, and no antenna round followed, so its DRC, LVS, antenna and slew figures came from an unfinished route.
      - serious
      - The router runs to its own end, followed by up to three rounds of diode repair and rerouting.
-     - runs R11d, R13 and R14 (detailed route to no violation; R11d and R14 also to no antenna net after their rounds)
+     - runs R11d, R13 and R14 (detailed route to no violation; R11d and R14 also to no antenna net after their rounds); R24's ECO stage routes to no violation and no antenna net
    * - L-3
      - On run R1 the worst ``clk_core`` sink was at 2.975 ns against 2.7 ns, unscheduled skew 0.989 ns against 0.6 ns, and six SRAM offsets lay outside 0.15 ns of plan.
      - serious
      - The tree's insertion budget is written into the plan (section Clock tree budget) and the tree is built on the new floorplan, with the SRAM branch along the channel mouths.
-     - clock target script on R14's final database: 12 of 13 targets at the slow corner (latest sink 2.756 ns against 2.7 ns, open) and all 13 at the fast one
+     - clock target script on R14's final database: 12 of 13 targets at the slow corner (latest sink 2.756 ns against 2.7 ns, open) and all 13 at the fast one; on R24's final database the same (2.782 ns, open)
    * - L-4
      - Run R1 repaired hold in function mode only, and scan shift missed hold by up to 0.414 ns on 706 endpoints.
      - serious
      - Stage ``3_1_shift_hold`` repairs hold with the shift constraints after the tree.
-     - runs R2 and R7 (after the tree); R14 routed: function hold passes, scan shift misses by 0.045 ns on one endpoint (open)
+     - runs R2 and R7 (after the tree); R14 routed: function hold passes, scan shift misses by 0.045 ns on one endpoint; R24 (ECO stage with a scan-shift hold session of its own): hold passes sign-off in both modes at every corner, +0.029 ns
    * - L-5
      - The specification's planned size of 66,000 cells differed from the first estimate of about 33,000, and the tile measured 90,738.
      - minor
@@ -141,7 +141,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - From a ``clk_core`` pin on the south edge, the farthest register sinks at the north ends of the outer channels lie about 3 mm away, so the 2.7 ns insertion limit needs a buffered rate near 0.08 ns per 100 um, and the SRAM lead adds to the register mean.
      - serious
      - The clock tree's budget per level is planned and measured (section Clock tree budget). The pin stays where the south-edge order puts it.
-     - clock target script on R14's final database: 12 of 13 targets at the slow corner (latest sink 2.756 ns against 2.7 ns, open) and all 13 at the fast one
+     - clock target script on R14's final database: 12 of 13 targets at the slow corner (latest sink 2.756 ns against 2.7 ns, open) and all 13 at the fast one; on R24's final database the same (2.782 ns, open)
    * - F-2
      - Run R7's placement still overflowed 1,608 gcells in a three-iteration probe, over the banks, on request-pass nets whose loads lie in several channels.
      - moderate
