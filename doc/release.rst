@@ -1,10 +1,77 @@
 Release notes of mbf_tile
 =========================
 
-Release 1.0 is tagged ``v1.0``. The block is not signed off: the release database fails sign-off on setup, scan-shift hold, slew and capacitance, and the run record, and it misses the project's ``clk_core`` insertion target. Each miss is listed below with its figure, and each has had at least three well-founded attempts (run records R20 to R23). Chip integration can floorplan, budget and time against these views, and should expect a later database with the same outline, pins and supply grid.
+Release 1.1 is tagged ``v1.1``. Its database passes the release sign-off (``signoff run --release``, SIGNOFF PASS). It misses one of the project's own targets, the ``clk_core`` insertion delay at the slow corner, and the whole sign-off run with the kit's extra DRC rules was not finished on it. Outline, pins, supply grid and scan chains are those of release 1.0, so a chip floorplan made against 1.0 stands.
 
-Release database
+Release 1.1 database
+--------------------
+
+The release database is run R24 (RTL 15eb732), in ``build/c24/mbf_tile``:
+
+* placement, scan stitching, clock tree and scan-shift hold from run R20, which built every stage from a clean checkout at flow commit 48318ee;
+* global and detailed route from run R21 (flow commit d505b02), to zero router violations and no antenna net;
+* the ECO stage at flow commit e48b49a and the final stage (record R24). The ECO's incremental route takes no layer reserves on top of the routed wires, a session with the shift constraints alone lists the scan-shift hold misses, and slew and SRAM-output capacitance are repaired to 10 % under their limits.
+
+The stage databases of R21 were copied into R24's build folder with their stamps, so that make reran only the ECO and final stages. ``make gds`` from a clean checkout runs the same stages with the same settings.
+
+Release 1.1 sign-off
+--------------------
+
+``signoff run signoff/mbf_tile.toml --release -D build=.../build/c24/mbf_tile -j 11``, from a checkout of commit 6767769 and alone on the machine (47 minutes), ended SIGNOFF PASS: 30 checks passed, and frozen, rebuilt, levels and faults had nothing to judge (``runs/r24-signoff.txt``). Among the figures:
+
+* setup +0.053 ns at the slow corner, hold +0.029 ns at the fast corner in both modes;
+* no slew, capacitance or fanout pin over at any corner; the closest are a net at 300 fF against 300 and an SRAM data input at 0.576 ns against 0.595 ns of slew (slow corner);
+* static IR drop 0.144 % on ``VDD`` and 0.105 % on ``VSS``, power 171.7 mW on the function workload;
+* LVS clean, DRC clean on the 590 rules of the release mode, the run record within its bounds of ``runs/signoff.csv`` (whose slack rows were written by ``signoff run --only slack,electrical --record`` on R24).
+
+The run notes that the kit's extra DRC rules are not run in a release of over 10,000 cells and that density was not checked. The SRAMs are black boxes in DRC and LVS.
+
+The project's own checks (``make -k project-checks BUILD=build/c24/mbf_tile`` at commit e48b49a):
+
+* ``make clock-targets`` passes 12 of 13 targets at the slow corner (the latest ``clk_core`` sink is at 2.782 ns against 2.7 ns) and all 13 at the fast corner.
+* ``make scan_sim_final`` shifts a pattern through all eight chains of the final netlist (SCAN SHIFT PASS).
+* ``make floorplan-final`` and ``make power-sources-check`` pass (572 feed points on ``VDD``, 583 on ``VSS``).
+
+Release 1.1 views
+-----------------
+
+``make views BUILD=build/c24/mbf_tile`` built the views from the release database at commit e48b49a. The SDC check gives the project SDC's port slacks exactly (0.0 ps, both modes and corners) and every view read back. The SPEF files are the flow's own extraction, on which the read-back reads setup -0.013 ns at the slow corner (sign-off's extraction +0.053 ns). Files and sizes in bytes:
+
+.. code-block:: text
+
+   167068294 mbf_tile.gds
+   149263 mbf_tile.lef
+   18663452 mbf_tile.v
+   299035 mbf_tile_fast.lib
+   155475790 mbf_tile_fast.spef
+   5573 mbf_tile_func_fast.sdc
+   5563 mbf_tile_func_slow.sdc
+   3842 mbf_tile_shift_fast.sdc
+   3822 mbf_tile_shift_slow.sdc
+   299056 mbf_tile_slow.lib
+   155429768 mbf_tile_slow.spef
+   1884 readback.log
+
+The skew schedule (Skew schedule of mbf_tile) and the mean clock arrival of the integration notes were generated from the release database with ``make skew-schedule SKEW_RUN=R24`` and ``make port-clock-arrival``.
+
+What was not run
 ----------------
+
+* The whole sign-off run without ``--release``, which adds the kit's extra DRC rules (862 in all), was started on R24 and not finished. On R23 it passed them all.
+* ``make signoff`` from a clean checkout. The stages to GDS took about 12 hours over several sessions, and a whole sign-off run over 2 hours.
+
+Open items
+----------
+
+The ``clk_core`` insertion target stands in ``signoff/pending`` with its figure and cause. The README lists what is closed and what is open.
+
+Release 1.0
+-----------
+
+Release 1.0 (tag ``v1.0``) was run R23 and was not signed off.
+
+Release 1.0 database
+~~~~~~~~~~~~~~~~~~~~
 
 The release database is run R23 (RTL 15eb732), in ``build/c23/mbf_tile``:
 
@@ -14,8 +81,8 @@ The release database is run R23 (RTL 15eb732), in ``build/c23/mbf_tile``:
 
 The stage databases of R20 and R21 were copied into R23's build folder with their stamps, so that make reran only the ECO and final stages. ``make gds`` from a clean checkout runs the same stages with the same settings.
 
-Sign-off
---------
+Release 1.0 sign-off
+~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --record`` (a whole run, not ``--release``) on R23 at commit 74e30ad ended SIGNOFF FAIL: 27 checks passed, among them LVS, DRC with all 862 rules including the kit's extra ones (no marker; density not checked), IR, routing, antennas, clocks, gate-level simulation and equivalence. Setup (-0.373 ns on 107 endpoints) and scan-shift hold (-0.051 ns on 4 endpoints) fail, slew and capacitance are open (14 and 3 pins at the slow corner), and slack and record also failed on pending rows that R23 no longer needs (function-mode hold, R1's record); the run wrote its figures to ``runs/signoff.csv`` (``runs/r23-signoff.txt``). The ``--release`` run started beside it was killed by the out-of-memory killer. It was run again alone from a checkout of the tagged commit (``signoff run signoff/mbf_tile.toml --release -D build=.../build/c23/mbf_tile -j 11``, 36 minutes): SIGNOFF FAIL, 27 checks passed (DRC on the release rules, 590 of them, and LVS among them), failed slack (setup -0.373 ns on 107 endpoints, scan-shift hold -0.051 ns on 4), electrical (14 slew and 3 capacitance pins at the slow corner) and record (its figures agree with ``runs/signoff.csv``; it failed only on the pending row of R1's record, which then had nothing under it). The run notes that the kit's extra rules were not run in a release of over 10,000 cells (``runs/r23-signoff.txt``).
 
@@ -26,8 +93,8 @@ The project's own checks on the release database (``make -k project-checks`` at 
 * ``make floorplan-final`` passes.
 * ``make power-sources-check`` passes: the committed feed points match the final grid (572 on ``VDD``, 583 on ``VSS``).
 
-Hand-off views
---------------
+Release 1.0 views
+~~~~~~~~~~~~~~~~~
 
 ``make views BUILD=build/c23/mbf_tile`` built the views from the release database at commit 74e30ad. The SDC check gives the project SDC's port slacks exactly (0.0 ps, both modes and corners) and every view read back. Files and sizes in bytes:
 
@@ -48,12 +115,3 @@ Hand-off views
 
 The skew schedule (Skew schedule of mbf_tile) and the mean clock arrival of the integration notes were generated from the release database with ``make skew-schedule SKEW_RUN=R23`` and ``make port-clock-arrival``.
 
-What was not run
-----------------
-
-* ``make signoff`` from a clean checkout (it does not fit one session).
-
-Open items
-----------
-
-Every sign-off miss stands in ``signoff/pending`` with its figure and cause. The README lists what is closed and what is open.
