@@ -113,3 +113,23 @@ The project's checks (``make -k project-checks BUILD=build/c24/mbf_tile NUM_THRE
 e48b49a): scan shift through all 8 chains, the floorplan check and the supply feed points pass;
 the clock targets pass at the fast corner and miss one at the slow corner, the latest clk_core
 sink at 2.782 ns against 2.7 (R23 2.783). The ECO does not touch the clock tree.
+
+Release sign-off
+----------------
+
+``signoff run signoff/mbf_tile.toml --release`` on ``build/c24`` from a checkout of commit 6767769
+(alone, 11 threads, 47 minutes) ended SIGNOFF PASS with 30 checks passed
+(``runs/r24-signoff.txt``). DRC ran the release mode's 590 rules; the kit's extra rules, which the
+whole run adds, passed on R23 and were not finished on R24.
+
+Weak points that remain
+-----------------------
+
+* The shift-hold list is taken on the routed database before the ECO's own changes. An input
+  hidden in the ECO session whose path the function-mode repair later changes is not looked at
+  again. Sign-off found no shift-mode hold miss on R24, but the stage does not check it.
+* After the shift constraints are read on top of the function mode's, the ECO session reads
+  setup -12.920 ns (``scan_in`` with the function mode's port delays, E32). Nothing is repaired on
+  setup after that point, so the figure in the log is an artefact of the mixed constraints.
+* Margins at sign-off are small in places: setup +0.053 ns, a net at 300 fF against its 300 fF
+  limit, an SRAM data input at 0.576 ns against 0.595 ns of slew (slow corner).
