@@ -3,12 +3,14 @@ Integration notes
 
 The tile is delivered as a hard block with GDS, an abstract LEF, Liberty views at the slow and the fast corner, a gate netlist, SPEF at both corners and one SDC for each mode and corner. It is one of 64 tiles in the probe ASIC. Its neighbours on the west, north and east sides are the pitch-matched element array, so every wide interface sits on the south edge. The outline is frozen at 2683.20 x 1697.22 um (Implementation plan of mbf_tile, section RTL freeze), with the core at (20.16, 22.68) um and 2642.88 x 1651.86 um in size.
 
-Every figure below that comes from a layout is taken from run R23, the release candidate, whose final database is ``build/c23/mbf_tile``. R23 starts from run R21's routed database (flow commit d505b02, RTL commit 15eb732), which was routed on the placement and scan stitch of run R20, built from a clean checkout at commit 48318ee. The ECO stage ran on it at flow commit 5b9cad3, followed by the final stage. Sign-off ran at commit 74e30ad, where only the whole run with ``--record`` finished and the release run did not (see Open items). The port clock arrival, the skew schedule and the project's clock-target and scan checks ran at the same commit. The hand-off views have not been generated from R23's database. R23 fails sign-off and the block is not signed off (see Open items). The pin rules, budgets and supply rules below do not depend on the run.
+Every figure below that comes from a layout is taken from run R24, the release, whose final database is ``build/c24/mbf_tile``. R24 starts from run R21's routed database (flow commit d505b02, RTL commit 15eb732), which was routed on the placement and scan stitch of run R20, built from a clean checkout at commit 48318ee. The revised ECO stage ran on it at flow commit e48b49a, followed by the final stage. Run R23 was made from the same routed database, and the ECO stage moves no pin and no supply strap, so R24 has R23's pins, floorplan, supply grid and scan chains. The release sign-off of R24 ran at commit 6767769 and passed (see Open items). The project's clock-target and scan checks ran at commit e48b49a, and the hand-off views, the skew schedule and the port clock arrival were made at commit 6767769 (the same flow files). The pin rules, budgets and supply rules below do not depend on the run.
+
+The views of the release were built from R24's final database with ``make views BUILD=build/c24/mbf_tile``. Their SDC gives exactly the worst port slacks of the project SDC in both modes and at both corners (0.0 ps apart), and every view was read back. Note that the SPEF of the views is the flow's own extraction, scaled by 1.11 at the slow corner and 0.89 at the fast one, and not the extraction that sign-off uses. Timed with the views' SPEF, the read-back of R24 gives a worst setup slack of -0.013 ns at the slow corner in function mode, while sign-off's own extraction of the same database gives +0.053 ns. A flat analysis with the delivered netlist and SPEF will therefore see a setup miss of 0.013 ns at the slow corner that sign-off does not. The read-back's worst hold slack at the fast corner is +0.018 ns (sign-off +0.029 ns).
 
 Placement and pins
 ------------------
 
-Signal pins sit on the south and west edges only. Each pin is a 0.2 um wide, 0.8 um deep rectangle on the die edge, centred on a routing track. The pins of each group are spread evenly over a fraction of the core width (south) or over a span of the core height (west). The positions below are the centres of the first and last pin of each group in the PINS section of run R23's final DEF.
+Signal pins sit on the south and west edges only. Each pin is a 0.2 um wide, 0.8 um deep rectangle on the die edge, centred on a routing track. The pins of each group are spread evenly over a fraction of the core width (south) or over a span of the core height (west). The positions below are the centres of the first and last pin of each group in the PINS section of run R24's final DEF, which is the same as that of run R23.
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +18,9 @@ Signal pins sit on the south and west edges only. Each pin is a 0.2 um wide, 0.8
    * - Edge
      - Group, in order
      - Layer
-     - First to last pin in R23 (um from the die's south-west corner)
-     - First to last pin in R23 (fraction of the die edge)
-     - Pin pitch in R23, about
+     - First to last pin in R24 (um from the die's south-west corner)
+     - First to last pin in R24 (fraction of the die edge)
+     - Pin pitch in R24, about
    * - south
      - ``smp_data[0]`` to ``smp_data[319]``, ``smp_valid``
      - Metal2
@@ -44,7 +46,7 @@ Signal pins sit on the south and west edges only. Each pin is a 0.2 um wide, 0.8
      - 0.0275 to 0.5063
      - 8.1 um
 
-The south spans are set as fractions of the core width (0.02 to 0.60, 0.61 to 0.64 and 0.70 to 0.96), counted from the core's west edge at x = 20.16 um. The west span starts 20 um above the core's lower edge (y = 42.68 um) and ends 20 um below the halo of the lowest SRAM, so its upper end follows the floorplan. In run R23's final DEF the lowest SRAMs start at y = 888.30 um and their halo is 5.04 um, so the span ends at y = 863.26 um.
+The south spans are set as fractions of the core width (0.02 to 0.60, 0.61 to 0.64 and 0.70 to 0.96), counted from the core's west edge at x = 20.16 um. The west span starts 20 um above the core's lower edge (y = 42.68 um) and ends 20 um below the halo of the lowest SRAM, so its upper end follows the floorplan. In run R24's final DEF the lowest SRAMs start at y = 888.30 um and their halo is 5.04 um, so the span ends at y = 863.26 um.
 
 The order of the pins is as follows:
 
@@ -54,15 +56,15 @@ The order of the pins is as follows:
 Supply
 ~~~~~~
 
-The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. Both supply pins are TopMetal1 straps that run north to south, 2.2 um wide, with one ``VDD`` and one ``VSS`` strap in every 50.4 um, a third of the chip's TopMetal2 pitch. The TopMetal1 sides of the block's power ring (5 um wide, next to the west and east edges) belong to the same pins. The supply pins of run R23's final DEF have 52 ``VDD`` straps (x = 58.96 to 2629.36 um) and 53 ``VSS`` straps (x = 33.76 to 2654.56 um). The strap positions of the release will be those of its abstract.
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block. Both supply pins are TopMetal1 straps that run north to south, 2.2 um wide, with one ``VDD`` and one ``VSS`` strap in every 50.4 um, a third of the chip's TopMetal2 pitch. The TopMetal1 sides of the block's power ring (5 um wide, next to the west and east edges) belong to the same pins. The supply pins of run R24's final DEF have 52 ``VDD`` straps (x = 58.96 to 2629.36 um) and 53 ``VSS`` straps (x = 33.76 to 2654.56 um). The abstract LEF of the release, built from R24, carries the same straps.
 
 The chip feeds the block from its own TopMetal2 grid:
 
 * TopMetal2 straps run east to west, one ``VDD`` and one ``VSS`` strap in every 151.2 um.
 * ``VDD`` straps lie a quarter pitch (37.8 um) and ``VSS`` straps three quarters of a pitch (113.4 um) above the core's lower edge, that is at y = 60.48 um and y = 136.08 um and every 151.2 um above.
-* A TopVia2 array must be placed at every crossing with a TopMetal1 strap of the same net. With eleven TopMetal2 straps of each net over the block, the R23 grid gives 572 such crossings on ``VDD`` and 583 on ``VSS`` (the ring sides are not counted). The sign-off configuration lists them as the supply feed points, generated from the block's grid by ``scripts/power_sources.py``, and ``make power-sources-check`` finds that they match R23's final DEF.
+* A TopVia2 array must be placed at every crossing with a TopMetal1 strap of the same net. With eleven TopMetal2 straps of each net over the block, the R24 grid gives 572 such crossings on ``VDD`` and 583 on ``VSS`` (the ring sides are not counted), unchanged from R23. The sign-off configuration lists them as the supply feed points, generated from the block's grid by ``scripts/power_sources.py``, and ``make power-sources-check`` finds that they match R24's final DEF.
 
-The block's share of the specification's IR-drop limit is 3 % of the supply on each rail, counted from these crossings. Run R23's static analysis, with ideal supplies at these 572 and 583 crossings, gave 0.14375 % (1.72 mV) on ``VDD`` and 0.10567 % (1.27 mV) on ``VSS`` at 1.2 V and 171.8 mW. These figures are estimates (see Estimates). The chip's own drop from its supply down to TopMetal2 comes on top of the block's drop, because the drops of the levels add. The chip must therefore hold its TopMetal2 at the crossings within what remains of the total budget after the block's 3 %.
+The block's share of the specification's IR-drop limit is 3 % of the supply on each rail, counted from these crossings. The static analysis of run R24's release sign-off, with ideal supplies at these 572 and 583 crossings, gave 0.14375 % (1.72 mV) on ``VDD`` and 0.10542 % (1.27 mV) on ``VSS`` at 1.2 V and 171.7 mW. These figures are estimates (see Estimates). The chip's own drop from its supply down to TopMetal2 comes on top of the block's drop, because the drops of the levels add. The chip must therefore hold its TopMetal2 at the crossings within what remains of the total budget after the block's 3 %.
 
 Routing layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,30 +97,30 @@ Clocks
      - probe controller
      - asynchronous to both
 
-``clk_core`` and ``clk_smp`` are not synchronized inside the block. The sample transfer from ``clk_smp`` to ``clk_core`` is an ordinary timed path, with one core period for setup and hold checked at the common edge. The block is timed with both clocks rising together at its pins. A ``clk_smp`` edge that reaches the block's pin ahead of ``clk_core`` takes from the transfer's hold margin, and one that comes late takes from its setup margin. In run R23 the transfer keeps a hold slack of only 0.020 ns at the fast corner and a setup slack of 2.096 ns at the slow corner (Skew schedule of mbf_tile, section Slack of the paths behind each offset), so the chip must deliver ``clk_smp`` aligned with ``clk_core`` at the pins and never ahead of it. The block's own schedule of its clock tree, which is planned to delay ``clk_smp`` so that it lands just after the transfer registers, is given in the skew schedule (Skew schedule of mbf_tile, section Schedule).
+``clk_core`` and ``clk_smp`` are not synchronized inside the block. The sample transfer from ``clk_smp`` to ``clk_core`` is an ordinary timed path, with one core period for setup and hold checked at the common edge. The block is timed with both clocks rising together at its pins. A ``clk_smp`` edge that reaches the block's pin ahead of ``clk_core`` takes from the transfer's hold margin, and one that comes late takes from its setup margin. In run R24 the transfer keeps a hold slack of only 0.020 ns at the fast corner and a setup slack of 2.104 ns at the slow corner (Skew schedule of mbf_tile, section Slack of the paths behind each offset), so the chip must deliver ``clk_smp`` aligned with ``clk_core`` at the pins and never ahead of it. The block's own schedule of its clock tree, which is planned to delay ``clk_smp`` so that it lands just after the transfer registers, is given in the skew schedule (Skew schedule of mbf_tile, section Schedule).
 
 In scan shift all three clocks run at 25 MHz from one tester edge.
 
 Mean clock arrival
 ~~~~~~~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The SDC takes this arrival from ``at_mean_arrival``, which picks the register whose clock arrives nearest the mean of all registers of that clock (SRAMs and clock gates left out). The figures below are that mean, midway between early and late arrival, after the block's clock pin. They were measured on run R23's final database and its extracted SPEF with ``make port-clock-arrival`` (``scripts/port_clock_arrival.tcl``) at commit 74e30ad, one OpenROAD session per corner in function mode. The last two columns give the range of the registers on the budgeted port paths.
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The SDC takes this arrival from ``at_mean_arrival``, which picks the register whose clock arrives nearest the mean of all registers of that clock (SRAMs and clock gates left out). The figures below are that mean, midway between early and late arrival, after the block's clock pin. They were measured on run R24's final database and its SPEF from the flow's own extraction (the SPEF of the views) with ``make port-clock-arrival`` (``scripts/port_clock_arrival.tcl``), one OpenROAD session per corner in function mode. The last two columns give the range of the registers on the budgeted port paths.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Registers
-     - Mean arrival in R23, slow
-     - Mean arrival in R23, fast
-     - Port registers in R23, slow
-     - Port registers in R23, fast
+     - Mean arrival in R24, slow
+     - Mean arrival in R24, fast
+     - Port registers in R24, slow
+     - Port registers in R24, fast
    * - ``clk_core``
      - 17,603
-     - 2.387 ns
-     - 1.022 ns
-     - 2.247 to 2.345 ns
-     - 0.963 to 0.998 ns
+     - 2.386 ns
+     - 1.021 ns
+     - 2.249 to 2.339 ns
+     - 0.963 to 0.996 ns
    * - ``clk_smp``
      - 326
      - 2.385 ns
@@ -127,10 +129,10 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
      - 0.962 to 1.025 ns
    * - ``pclk``
      - 725
-     - 1.398 ns
+     - 1.399 ns
      - 0.593 ns
-     - 0.856 to 1.476 ns
-     - 0.355 to 0.620 ns
+     - 0.856 to 1.478 ns
+     - 0.355 to 0.621 ns
 
 The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and -40 C.
 
@@ -163,7 +165,7 @@ The budgets of the function mode are given below. Every input is driven by a ``s
      -
      - 16.0 / 0.0 ns
 
-For example, the samples of a period must be stable at the pins from the ``clk_smp`` edge until 25 ns after it reaches the block's registers, which in run R23 is 27.385 ns after the edge at the ``clk_smp`` pin at the slow corner. The beam outputs are valid 3.2 ns before the next ``clk_core`` edge at the block's registers, so the chip has 3.2 ns from the pin to its own capture, counted against that edge.
+For example, the samples of a period must be stable at the pins from the ``clk_smp`` edge until 25 ns after it reaches the block's registers, which in run R24 is 27.385 ns after the edge at the ``clk_smp`` pin at the slow corner. The beam outputs are valid 3.2 ns before the next ``clk_core`` edge at the block's registers, so the chip has 3.2 ns from the pin to its own capture, counted against that edge.
 
 The resets, ``test_mode``, ``scan_en`` and ``scan_in`` are static in function mode. Each keeps a bound of one core period (7.142 ns, clock latency ignored) and has no hold check. ``scan_out`` has the same bound. The clock uncertainties used for setup are 0.2143 ns on ``clk_core``, 1.7143 ns on ``clk_smp`` and 1.2 ns on ``pclk``, and 0.05 ns for hold, with 5 % early and late derates.
 
@@ -235,14 +237,14 @@ Scan
 
 The block has eight scan chains, each within one clock domain, from ``scan_in[i]`` to ``scan_out[i]``. Every flop is on a chain and the SRAMs are not scanned. In functional mode ``test_mode`` and ``scan_en`` must be held low. For shift both are high: ``test_mode`` bypasses the reset synchronizers and holds the SRAMs idle, and ``scan_en`` opens every clock gate. All three clocks shift at 25 MHz from one tester edge, and the resets are held still.
 
-The chains are stitched by the flow after placement, so their order changes with every layout, and the lengths of the release netlist come with its scan report. Run R23 keeps the chains that run R20's scan stitch made on its placement, as R21 did, and its scan report (``build/c23/mbf_tile/reports/scan_chains.txt``) gives them as follows:
+The chains are stitched by the flow after placement, so their order changes with every layout, and the lengths of the release netlist come with its scan report. Run R24 keeps the chains that run R20's scan stitch made on its placement, as R21 and R23 did, and its scan report (``build/c24/mbf_tile/reports/scan_chains.txt``) gives them as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops in R23
+     - Flops in R24
    * - 0 to 5
      - ``clk_core``
      - 2,934, 2,934, 2,934, 2,933, 2,934, 2,934
@@ -253,7 +255,7 @@ The chains are stitched by the flow after placement, so their order changes with
      - ``pclk``
      - 725
 
-The ``clk_core`` chains are balanced to within two flops, and the longest chain sets the shift length (2,934 cycles in R23, 117.4 us at 25 MHz). A pattern was shifted through all eight chains of run R23's final netlist in simulation (``make scan_sim_final`` at commit 74e30ad, SCAN SHIFT PASS), and each chain returned it after its length in shifts. Only shift is constrained. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own.
+The ``clk_core`` chains are balanced to within two flops, and the longest chain sets the shift length (2,934 cycles in R24, 117.4 us at 25 MHz). A pattern was shifted through all eight chains of run R24's final netlist in simulation (``make scan_sim_final`` at flow commit e48b49a, SCAN SHIFT PASS), and each chain returned it after its length in shifts. Only shift is constrained. Capture with ``test_mode`` high and ``scan_en`` low has no timing mode of its own.
 
 Estimates
 ---------
@@ -261,40 +263,40 @@ Estimates
 The kit's SRAM (``RM_IHPSG13_1P_256x64_c2_bm_bist``) has Liberty views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast corner, but its fast view is characterized at 1.32 V and -55 C, against -40 C for the standard cells. Its layout enters the block's timing and power analysis through its abstract and its Liberty only. The following figures rest on these models and are estimates:
 
 * every fast-corner figure that passes through an SRAM timing arc or pin, among them the SRAM clock latencies and offsets and the read and address side slacks at the fast corner in the skew schedule;
-* the power of 171.8 mW (run R23, typical corner, function workload), whose SRAM share of 36.6 mW comes from the SRAM's typical Liberty;
-* the IR drop of 0.14375 % on ``VDD`` and 0.10567 % on ``VSS`` (run R23), which uses that power and sees the SRAMs only through their abstract supply pins.
+* the power of 171.7 mW (run R24, typical corner, function workload), whose SRAM share of 36.6 mW comes from the SRAM's typical Liberty, and whose switching activity comes from a simulation without cell delays, so glitch power is left out;
+* the IR drop of 0.14375 % on ``VDD`` and 0.10542 % on ``VSS`` (run R24), which uses that power and sees the SRAMs only through their abstract supply pins.
 
 Open items
 ----------
 
-The block is not signed off. The release sign-off of run R23 (``signoff run signoff/mbf_tile.toml --release``) was stopped when the machine ran out of memory, and it wrote no report. The figures below therefore come from the whole run with ``--record`` on the same database at commit 74e30ad, and the release run's checks that did finish, among them slack and electrical, give the same figures. The whole run ended SIGNOFF FAIL with 27 checks passed, among them routing, antenna, the supply grid, LVS, power, IR, the clocks and the port buffers, and its DRC gave no marker on 862 KLayout rules. Each miss is listed as pending with its figure:
+The block is signed off in release mode. The release sign-off of run R24 (``signoff run signoff/mbf_tile.toml --release`` at commit 6767769) ended SIGNOFF PASS with 30 checks passed, among them routing, antenna, the supply grid, DRC, LVS, power, IR, the clocks, the port buffers, slack, electrical and the run record. Frozen, rebuilt, levels and faults had nothing to judge and are not applicable. The timing and electrical figures of that run are as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure in R23
+     - Figure in R24
      - Limit
    * - Setup, function mode, slow corner
-     - -0.37299 ns on 107 of 38095 endpoints, 16.94 ns in all. The worst path runs from ``u_memory.u_request_pass.compare_sum[25]_reg/Q`` to ``u_memory.g_bank[0].u_arbiter.g_late[1].slot_q[8]_reg/D``.
+     - +0.053 ns
      - 0 ns
-   * - Hold, scan shift, fast corner
-     - -0.051192 ns on 4 of 37521 endpoints, 0.07196 ns in all (``u_apb.g_beam[12].g_present.focus[9]_reg/Q`` to ``u_commit.capture_focus[153]_reg/D``)
+   * - Hold, fast corner, function and scan shift mode
+     - +0.029 ns
      - 0 ns
-   * - Slew, slow corner
-     - 14 pins over, worst 3.06 ns (``_094351_/A2`` and ``_124616_/A``)
-     - 2.507 ns
-   * - Capacitance, slow corner
-     - 3 pins over, worst 69.03 fF (``u_memory.g_bank[2].u_bank.u_ram.u_macro/A_DOUT[14]``), then 65.15 fF (``u_memory.g_bank[0].u_bank.u_ram.u_macro/A_DOUT[12]``)
-     - 64 fF
+   * - Slew, capacitance and fanout, every corner and both modes
+     - no pin over. The closest at the slow corner are an SRAM data input at 0.576 ns of slew against 0.595 ns and a buffer output at 300 fF against 300 fF.
+     - each pin's own limit
+   * - DRC, release mode
+     - no marker on 590 KLayout rules
+     - no marker
 
-The slew and capacitance figures are the same in function and scan shift mode, and the typical and fast corners have no pin over. The function-mode hold item and the record check also failed, but only because they still carried pending rows for misses that R23 no longer has. Function-mode hold passes at every corner. The whole run wrote its 16 recorded figures to the run record instead of comparing them, so the record has not been checked against a release run of R23.
+Sign-off also left some things unchecked:
 
-The setup and electrical misses are those that the ECO stage left on R23. Sign-off also left some things unchecked:
-
+* The release mode does not run the kit's extra DRC rules on a block of over 10,000 cells.
 * Density was not checked.
 * The SRAMs are black boxes in DRC and LVS.
+* The equivalence checks against the synthesized netlist and the RTL compare only with ``scan_en`` = 0 and ``test_mode`` = 0, and leave the ``scan_out`` outputs out.
 
-The whole run does not skip the kit's extra DRC rules, which the release mode skips above 10,000 cells. Because the release run did not finish, the release mode's verdict and its results for DRC, LVS, power, IR and the other late checks were not obtained on R23.
+A whole sign-off run without ``--release``, which includes the kit's extra DRC rules, was started on R24 at 16:37 and had not finished when this note was written, so the extra rules have not been checked on R24. On run R23 the whole run passed all 862 DRC rules.
 
-Beyond sign-off, run R23 misses one of the project's own clock targets (``make clock-targets`` at commit 74e30ad). At the slow corner the latest ``clk_core`` sink arrives at 2.783 ns against 2.7 ns. The other twelve targets pass at the slow corner (register skew 0.418 ns against 0.6 ns, each SRAM lead within 0.15 ns of plan, the ``clk_smp`` skew, the worst ``clk_smp`` to transfer register pair at 0.258 ns against 0.5 ns, and hold buffers at 1.582 % of the standard-cell area), and all targets pass at the fast corner. On average ``clk_smp`` lands 0.013 ns (slow) and 0.030 ns (fast) ahead of the transfer registers, where 0.1 ns after them is planned (Skew schedule of mbf_tile, section Schedule).
+Beyond sign-off, run R24 misses one of the project's own clock targets (``make clock-targets`` at flow commit e48b49a). At the slow corner the latest ``clk_core`` sink arrives at 2.782 ns against 2.7 ns. The other twelve targets pass at the slow corner (register skew 0.419 ns against 0.6 ns, each SRAM lead within 0.15 ns of plan, the ``clk_smp`` skew at 0.140 ns against 0.5 ns, the worst ``clk_smp`` to transfer register pair at 0.249 ns against 0.5 ns, and hold buffers at 1.582 % of the standard-cell area), and all targets pass at the fast corner. On average ``clk_smp`` lands 0.014 ns (slow) and 0.030 ns (fast) ahead of the transfer registers, where 0.1 ns after them is planned (Skew schedule of mbf_tile, section Schedule).

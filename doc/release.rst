@@ -35,7 +35,7 @@ The project's own checks (``make -k project-checks BUILD=build/c24/mbf_tile`` at
 Release 1.1 views
 -----------------
 
-``make views BUILD=build/c24/mbf_tile`` built the views from the release database at commit e48b49a. The SDC check gives the project SDC's port slacks exactly (0.0 ps, both modes and corners) and every view read back. The SPEF files are the flow's own extraction, on which the read-back reads setup -0.013 ns at the slow corner (sign-off's extraction +0.053 ns). Files and sizes in bytes:
+``make views BUILD=build/c24/mbf_tile`` built the views from the release database at commit 6767769. The SDC check gives the project SDC's port slacks exactly (0.0 ps, both modes and corners) and every view read back. The SPEF files are the flow's own extraction, on which the read-back reads setup -0.013 ns at the slow corner (sign-off's extraction +0.053 ns). Files and sizes in bytes:
 
 .. code-block:: text
 
