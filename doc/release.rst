@@ -57,7 +57,7 @@ The skew schedule (Skew schedule of mbf_tile) and the mean clock arrival of the 
 What was not run
 ----------------
 
-* The whole sign-off run without ``--release``, which adds the kit's extra DRC rules (862 in all), was started on R24 and not finished. On R23 it passed them all.
+* The whole sign-off run without ``--release``, which adds the kit's extra DRC rules (862 in all), passed every check but DRC on R24. Its DRC had not ended when it was stopped, so it has no verdict. On R23 those rules passed.
 * ``make signoff`` from a clean checkout. The stages to GDS took about 12 hours over several sessions, and a whole sign-off run over 2 hours.
 
 Open items

@@ -119,8 +119,10 @@ Release sign-off
 
 ``signoff run signoff/mbf_tile.toml --release`` on ``build/c24`` from a checkout of commit 6767769
 (alone, 11 threads, 47 minutes) ended SIGNOFF PASS with 30 checks passed
-(``runs/r24-signoff.txt``). DRC ran the release mode's 590 rules; the kit's extra rules, which the
-whole run adds, passed on R23 and were not finished on R24.
+(``runs/r24-signoff.txt``). DRC ran the release mode's 590 rules. The whole run without ``--release`` from the same
+checkout, started at 16:37, had passed every check but DRC 69 minutes later (LVS, IR, slack,
+electrical, clocks, gate-level simulation among them); its DRC with the kit's extra rules was
+still running when the session ended, so it has no verdict. On R23 those rules passed.
 
 Weak points that remain
 -----------------------

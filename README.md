@@ -45,7 +45,7 @@ Closed:
 Open:
 
 * clk_core insertion 2.782 ns against 2.7 at the slow corner (R14 2.756, R21 2.781, R23 2.783). It comes from the SRAM lead of 0.9 ns over the register mean and the spread of the register tree, and only a new tree and route can change it (`signoff/pending`).
-* The whole sign-off run without `--release` (the kit's extra DRC rules, 862 in all) passed on R23 but was not finished on R24.
+* The whole sign-off run without `--release` on R24 passed every check but DRC; its DRC with the kit's extra rules (862 in all, which passed on R23) had not ended when it was stopped, so it has no verdict (`runs/r24-signoff.txt`).
 * `make signoff` from a clean checkout was not run. The stages to GDS took about 12 hours over several sessions (R20 to R24), and a whole sign-off run with the extra DRC rules over 2 hours.
 * Some margins are thin at sign-off: one net at 300 fF against 300 and an SRAM data input at 0.576 ns of slew against 0.595 (slow corner), and setup +0.053 ns.
 * The views' SPEF is the flow's own extraction, on which setup reads -0.013 ns at the slow corner (sign-off's extraction +0.053 ns).
