@@ -293,6 +293,8 @@ dict for {corner mean} [mean_latency $sram_pins] {
 # transfer registers at both corners. Its own tree is far shorter than clk_core's, so delay goes
 # in at the port. A buf_16 stage with a trunk length of wire scales less with the corner than
 # the clk_core tree, a stacked buf_4 more, so each step takes the kind that the fast corner needs.
+# Delay is added until both corners are within 0.04 ns of the plan, and stops once either
+# corner is 0.08 ns past it. The ECO stage trims the offset again on extracted parasitics.
 set smp_registers [all_registers -clock clk_smp -edge_triggered -clock_pins]
 set target [dict map {corner mean} [mean_latency $transfer_registers] {expr {$mean + $::env(SMP_CLOCK_LAG)}}]
 lassign [port_location clk_smp] port_x port_y
@@ -301,7 +303,8 @@ for {set stage 1} {$stage <= 40} {incr stage} {
   set smp_mean [mean_latency $smp_registers]
   set short_slow [expr {[dict get $target slow] - [dict get $smp_mean slow]}]
   set short_fast [expr {[dict get $target fast] - [dict get $smp_mean fast]}]
-  if {$short_slow < 0.04} break
+  puts [format "clk_smp delay stage %d: short of plan by %.3f ns slow, %.3f ns fast" $stage $short_slow $short_fast]
+  if {max($short_slow, $short_fast) < 0.04 || min($short_slow, $short_fast) < -0.08} break
   if {$short_fast > 0.55 * $short_slow} {
     set y [expr {$port_y + ($stage % 2) * $::env(CLOCK_TRUNK_DISTANCE)}]
     set root [delay_net $root sg13g2_buf_16 [list $port_x $y] clk_smp_delay_$stage]

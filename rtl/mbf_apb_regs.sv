@@ -77,12 +77,17 @@ module mbf_apb_regs #(
   logic snapshot_ready;
   logic snapshot_idle;
 
+  logic commit_wait;                 // a COMMIT write with GO waits for its acknowledge
+  logic commit_kept;
+
   assign commit_busy    = commit_request || commit_acknowledge_sync;
+  assign commit_kept    = commit_wait && commit_acknowledge_sync;
   assign snapshot_ready = snapshot_request && snapshot_acknowledge_sync;
   assign snapshot_idle  = !snapshot_request && !snapshot_acknowledge_sync;
 
   // ADDRESS DECODE
   logic       hit_commit;
+  logic       commit_go;
   logic       hit_status;
   logic       hit_reference;
   logic       hit_element_enable;
@@ -99,6 +104,7 @@ module mbf_apb_regs #(
   assign bank       = paddr[4:2];
 
   assign hit_commit         = paddr == ADDR_COMMIT;
+  assign commit_go          = hit_commit && pwdata[0];
   assign hit_status         = paddr == ADDR_STATUS;
   assign hit_reference      = paddr == ADDR_REFERENCE;
   assign hit_element_enable = paddr == ADDR_ELEMENT_ENABLE;
@@ -122,12 +128,17 @@ module mbf_apb_regs #(
   // phase passed while the internal reset was still active.
   logic access_done;
   logic must_wait;
+  logic waited;                      // this access has waited on the core
   logic error;
 
   assign access_done = psel && penable && pready;
 
+  // A COMMIT write with GO completes only once the core has kept the commit,
+  // because the core reset may already act before pclk sees it.
   always_comb begin
-    if (pwrite)
+    if (pwrite && commit_go)
+      must_wait = !commit_kept;
+    else if (pwrite)
       must_wait = (hit_commit || staging_hit) && commit_busy;
     else
       must_wait = snapshot_hit && !snapshot_ready;
@@ -135,7 +146,18 @@ module mbf_apb_regs #(
     error = !mapped
          || (pwrite && (hit_status || snapshot_hit))
          || (core_reset && (pwrite ? hit_commit : snapshot_hit))
-         || (core_reset && must_wait);
+         || (core_reset && (must_wait || waited));
+  end
+
+  // A core reset can end a wait by dropping the acknowledge in the same edge
+  // that pclk sees the reset, so an access that waited checks the reset again.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n)
+      waited <= 1'b0;
+    else if (access_done)
+      waited <= 1'b0;
+    else if (psel && must_wait)
+      waited <= 1'b1;
   end
 
   // READ DATA
@@ -180,20 +202,35 @@ module mbf_apb_regs #(
   assign write_done = access_done && pwrite && !pslverr;
 
   // COMMIT REQUEST
-  // A core reset drops the request, so the commit is lost and COMMIT_BUSY
-  // falls once the acknowledge is low.
+  // The request rises while the COMMIT write waits. A core reset drops it, so
+  // the commit is lost, the write ends with pslverr and COMMIT_BUSY falls once
+  // the acknowledge is low.
+  logic commit_start;
+
+  assign commit_start = psel && !access_done && pwrite && commit_go && !commit_busy && !commit_wait
+                        && !error;
+
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       commit_request <= 1'b0;
       commit_clear   <= 1'b0;
     end else if (core_reset) begin
       commit_request <= 1'b0;
-    end else if (write_done && hit_commit && pwdata[0]) begin
+    end else if (commit_start) begin
       commit_request <= 1'b1;
       commit_clear   <= pwdata[1];
     end else if (commit_acknowledge_sync) begin
       commit_request <= 1'b0;
     end
+  end
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n)
+      commit_wait <= 1'b0;
+    else if (access_done)
+      commit_wait <= 1'b0;
+    else if (commit_start)
+      commit_wait <= 1'b1;
   end
 
   // SNAPSHOT REQUEST

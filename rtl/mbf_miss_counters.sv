@@ -82,16 +82,12 @@ module mbf_miss_counters (
     .gated_clk   (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot_count       <= '0;
-      snapshot_phase_error <= 1'b0;
-      snapshot_aligned     <= 1'b0;
-    end else begin
-      snapshot_count       <= count;
-      snapshot_phase_error <= phase_error;
-      snapshot_aligned     <= aligned;
-    end
+  // The snapshot has no reset. pclk may still read it for two edges after the
+  // core reset falls, so it must hold the values loaded before the acknowledge.
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_count       <= count;
+    snapshot_phase_error <= phase_error;
+    snapshot_aligned     <= aligned;
   end
 
 endmodule
