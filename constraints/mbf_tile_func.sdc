@@ -76,7 +76,8 @@ set capture_set [get_pins {u_commit.capture_*/D}]
 set_max_delay 7.142 -ignore_clock_latency -from [get_clocks pclk] -to $capture_set
 set_false_path -hold -from [get_clocks pclk] -to $capture_set
 
-# The snapshot is loaded a cycle before its acknowledge and holds still until the APB read ends.
+# The snapshot is loaded a cycle before its acknowledge and has no reset, so it holds still until
+# the APB read ends.
 set snapshot [get_cells {snapshot_count* snapshot_aligned* snapshot_phase_error*}]
 set_max_delay 40.0 -ignore_clock_latency -from $snapshot -to [get_clocks pclk]
 set_false_path -hold -from $snapshot -to [get_clocks pclk]

@@ -32,8 +32,8 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 
 # TESTER INTERFACE
-# The tester drives and strobes every data pin 16 ns (40 %) after the shift edge, which leaves the
-# rest of the period for its own skew and the board. Ports are timed against their functional
+# The tester drives every input 16 ns (40 %) after the shift edge and strobes every output 16 ns
+# before the next one, which leaves the rest of the period for its own skew and the board. Ports are timed against their functional
 # clock, and the scan ports against clk_core, since the three shift clocks share one edge.
 set core_edge [at_mean_arrival clk_core]
 set core_inputs [get_ports {scan_in[*]}]

@@ -169,7 +169,7 @@ For example, the samples of a period must be stable at the pins from the ``clk_s
 
 The resets, ``test_mode``, ``scan_en`` and ``scan_in`` are static in function mode. Each keeps a bound of one core period (7.142 ns, clock latency ignored) and has no hold check. ``scan_out`` has the same bound. The clock uncertainties used for setup are 0.2143 ns on ``clk_core``, 1.7143 ns on ``clk_smp`` and 1.2 ns on ``pclk``, and 0.05 ns for hold, with 5 % early and late derates.
 
-In scan shift (``test_mode`` and ``scan_en`` high, 40 ns on every clock) the tester drives and strobes every data pin 16 ns after the shift edge. ``scan_in`` and ``scan_out`` are timed against ``clk_core``, and the other ports against their own clock:
+In scan shift (``test_mode`` and ``scan_en`` high, 40 ns on every clock) the tester drives every input 16 ns after the shift edge and strobes every output 16 ns before the next one. ``scan_in`` and ``scan_out`` are timed against ``clk_core``, and the other ports against their own clock:
 
 .. list-table::
    :header-rows: 1

@@ -50,7 +50,7 @@ reason = "staging registers, held still while the commit request is high; the co
 [[crossing]]
 scheme = "qualified"
 from = ["snapshot_count[*]_reg", "snapshot_aligned_reg", "snapshot_phase_error_reg"]
-reason = "counter snapshot, loaded a core cycle before the acknowledge rises and held still until pclk has seen the acknowledge and read it"
+reason = "counter snapshot, loaded a core cycle before the acknowledge rises; it has no reset, so it holds still until pclk has seen the acknowledge and read it, a core reset included"
 
 [[crossing]]
 scheme = "reset"
