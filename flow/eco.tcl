@@ -152,6 +152,60 @@ if {$pass eq "apply"} {
   puts "eco apply: [llength $planned] planned nets, $freed wires destroyed before the incremental route starts"
   global_route -start_incremental
 }
+
+# CLK_SMP OFFSET
+# The tree stage sets the clk_smp delay on estimated parasitics, and the routed clk_core tree
+# comes out later than that estimate (R24: clk_smp 0.114 and 0.130 ns short of plan at the slow
+# and fast corners). While both corners are short of SMP_CLOCK_LAG by more than 0.04 ns, a
+# buf_4 goes in after the clk_smp port buffer, with the port net's wire kept behind it.
+proc mean_latency {pins corner} {
+  sta::worst_slack -max
+  set sum 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr {$sum + [dict get [lindex $times 1] $corner] * 1e9}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set transfer_registers {}
+foreach path [find_timing_paths -from [get_clocks clk_smp] -to [get_clocks clk_core] \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [[get_property $path endpoint] instance]
+  if {[get_pins -quiet [get_full_name $cell]/GCLK] eq ""} {
+    dict set transfer_registers [lindex [get_pins -of_objects $cell -filter "is_clock == 1"] 0] 1
+  }
+}
+set transfer_registers [dict keys $transfer_registers]
+set smp_registers [all_registers -clock clk_smp -edge_triggered -clock_pins]
+set smp_port_buffer [lindex [get_cells clkport_clk_smp*] 0]
+if {![llength $transfer_registers] || ![llength $smp_registers] || $smp_port_buffer eq ""} {
+  error "eco: transfer registers, clk_smp registers or the clk_smp port buffer not found"
+}
+set dbu [$block getDbUnitsPerMicron]
+set smp_trims 0
+while 1 {
+  set short {}
+  foreach corner {slow fast} {
+    set offset [expr {[mean_latency $smp_registers $corner] - [mean_latency $transfer_registers $corner]}]
+    dict set short $corner [expr {$::env(SMP_CLOCK_LAG) - $offset}]
+  }
+  puts [format "eco: clk_smp offset short of plan by %.3f ns slow, %.3f ns fast" [dict get $short slow] [dict get $short fast]]
+  if {min([dict get $short slow], [dict get $short fast]) <= 0.04 || $smp_trims == 6} break
+  incr smp_trims
+  set driver [lindex [get_pins -of_objects $smp_port_buffer -filter "direction == output"] 0]
+  set box [[sta::sta_to_db_inst $smp_port_buffer] getBBox]
+  eco_insert_driver_buffer [$block findNet [get_full_name [get_nets -of_objects $driver]]] \
+    [sta::sta_to_db_pin $driver] sg13g2_buf_4 \
+    [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    eco_smp_delay_$smp_trims eco_smp_delay_net_$smp_trims
+  foreach net [get_nets -of_objects [get_pins -of_objects [get_cells eco_smp_delay_${smp_trims}*]]] {
+    [$block findNet [get_full_name $net]] setSigType CLOCK
+  }
+  eco_redrive_parasitics smp_$smp_trims
+}
+puts "eco: $smp_trims clk_smp delay buffers"
+
 buffer_bare_inputs eco
 eco_electrical_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_electrical_by_driver slow

@@ -1,5 +1,5 @@
 # Clock targets that sign-off does not measure, at one corner per session:
-# insertion delay, skew of unscheduled sinks, clk_smp skew and its offset to the
+# insertion delay, skew of unscheduled sinks, clk_smp skew and its offsets against the
 # transfer registers, the SRAM clock offsets against their per-corner plan, and the share of
 # standard-cell area taken by hold buffers.
 # Inputs come from the environment: CHECK_DB, CHECK_CORNER (slow or fast),
@@ -17,6 +17,7 @@ set offset_tolerance 0.15
 set max_hold_pct 8.0
 set planned_offset [dict create slow -0.90 fast -0.43]
 set planned_latency [dict create slow 1.10 fast 0.53]
+set planned_smp_offset 0.10
 
 # DESIGN
 foreach lib $::env(CHECK_LIBS) {
@@ -127,6 +128,10 @@ set transfer_min [tcl::mathfunc::min {*}$transfer_times]
 set transfer_max [tcl::mathfunc::max {*}$transfer_times]
 set worst_pair [expr {max(abs($smp_max - $transfer_min), abs($transfer_max - $smp_min))}]
 verdict "clk_smp to transfer registers, worst pair" $worst_pair "<= $max_transfer_offset" [expr {$worst_pair <= $max_transfer_offset}]
+set transfer_mean [expr {[tcl::mathop::+ {*}$transfer_times] / [llength $transfer_times]}]
+set smp_offset [expr {$smp_mean - $transfer_mean}]
+verdict "clk_smp offset, mean over transfer mean" $smp_offset "[format %.2f $planned_smp_offset]+-$offset_tolerance" \
+  [expr {abs($smp_offset - $planned_smp_offset) <= $offset_tolerance}]
 
 # HOLD BUFFERS
 # Buffers that hold repair inserted (named hold*), against all standard cells but fill.
@@ -157,7 +162,7 @@ puts $handle [format "%-10s %8d %8.3f %8.3f %8.3f" clk_core $reg_count $reg_min 
 lassign [stats $sram] sram_min sram_mean sram_max sram_count
 puts $handle [format "%-10s %8d %8.3f %8.3f %8.3f" "SRAM A_CLK" $sram_count $sram_min $sram_mean $sram_max]
 puts $handle [format "%-10s %8d %8.3f %8.3f %8.3f" clk_smp $smp_count $smp_min $smp_mean $smp_max]
-puts $handle [format "%-10s %8d %8.3f %8.3f %8.3f" transfer [llength $transfer_times] $transfer_min [expr {([tcl::mathop::+ {*}$transfer_times]) / [llength $transfer_times]}] $transfer_max]
+puts $handle [format "%-10s %8d %8.3f %8.3f %8.3f" transfer [llength $transfer_times] $transfer_min $transfer_mean $transfer_max]
 lassign [stats [dict get $sinks pclk]] p_min p_mean p_max p_count
 puts $handle [format "%-10s %8d %8.3f %8.3f %8.3f" pclk $p_count $p_min $p_mean $p_max]
 puts $handle "planned SRAM latency [dict get $planned_latency $corner] ns, achieved mean [format %.3f $sram_mean] ns"
