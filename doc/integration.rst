@@ -200,7 +200,7 @@ The resets are held still during shift and keep a bound of one shift period (40 
 Resets
 ------
 
-Each reset is active low, asserted asynchronously and released inside the block through a two-stage synchronizer of its own clock, which must be running for the release to take effect. Every reset must be held low for at least four cycles of each clock that it acts on, and ``rst_core_n`` also for at least four ``pclk`` cycles. The effect of each reset alone is given in full in the interface note (Interface of mbf_tile, section Resets) and is summarized here.
+Resets are active low and may be asserted at any time. ``rst_core_n`` and ``presetn`` act at once, and ``rst_smp_n`` acts at the third ``clk_smp`` rising edge (interface note, section Resets). Each is released by a two-stage synchronizer of its own clock, which must be running for the release to take effect. Every reset must be held low for at least four cycles of each clock that it acts on, and ``rst_core_n`` also for at least four ``pclk`` cycles. The effect of each reset alone is given in full in the interface note (Interface of mbf_tile, section Resets) and is summarized here.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ Each reset is active low, asserted asynchronously and released inside the block 
      - Effect when asserted alone
    * - ``rst_core_n``
      - ``clk_core``
-     - The core pipeline, miss counters, counter snapshot, pending set and steering copies clear, and the beam outputs are zero. APB accesses to core state complete with ``pslverr`` and a pending commit is lost, while the staging registers keep their values. After release the core aligns to ``clk_smp`` and ``beam_valid`` stays low until a new line starts.
+     - The core pipeline, miss counters, pending set and steering copies clear, and the beam outputs are zero. APB accesses to core state complete with ``pslverr``, and a commit that the core has not kept is lost with its ``COMMIT`` write ending in ``pslverr``. The staging registers and the counter snapshot keep their values. After release the core aligns to ``clk_smp`` and ``beam_valid`` stays low until a new line starts.
    * - ``rst_smp_n``
      - ``clk_smp``
      - The capture registers clear at the third ``clk_smp`` edge after assertion. The periods captured at the first two edges are delivered, and the invalid periods that follow end the line. After release the first valid period starts a new line.
@@ -228,7 +228,7 @@ The tiles add their partial beams in lockstep. The beam pair j of the period cap
 Software
 --------
 
-* Write the staging registers, then ``COMMIT.GO``. Poll ``STATUS.COMMIT_BUSY`` until it reads zero before relying on the commit. The commit is used from the next line start on.
+* Write the staging registers, then ``COMMIT.GO``. The ``COMMIT`` write completes once the core has kept the commit (three or four wait states with a 40 ns ``pclk``), or with ``pslverr`` if the core reset drops it. The commit is used from the next line start on.
 * Miss counters saturate at 65535 and clear with ``COMMIT.CLEAR``.
 * ``CORE_STATUS.PHASE_ERROR`` means that ``clk_smp`` moved against ``clk_core``. Only ``rst_core_n`` realigns the tile.
 

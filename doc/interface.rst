@@ -3,12 +3,12 @@ Interface of mbf_tile
 
 The tile takes 32 element samples per sample period, stores each element's last 256 samples and forms, every period, ``LANES/4`` partial beams for each of its two 4x4 subapertures (A and B). A partial beam is the sum over the subaperture's 16 elements of the element's sample delayed by a steered tap and interpolated in quarter samples. This note gives what is seen at the ports and the registers, exactly enough to build a model and a testbench from it. Numbers for ``LANES`` = 32 are given where the parameter matters. The reference model in ``model/mbf_model.py`` follows this note.
 
-The RTL that implements this note is frozen at commit 15eb732 (implementation plan, section RTL freeze). A change to the behaviour given here after the freeze needs a reason from a report, a review or a failing test.
+The RTL that implements this note was frozen at commit 15eb732 (implementation plan, section RTL freeze) and last changed at commit f2f87fa. A change to the behaviour given here needs a reason from a report, a review or a failing test.
 
 Ports
 -----
 
-All buses are little-endian. Resets are active low, asserted asynchronously and released inside the tile by a synchronizer of the clock they belong to.
+All buses are little-endian. Resets are active low and may be asserted at any time. ``rst_core_n`` and ``presetn`` act at once, and ``rst_smp_n`` acts at the third ``clk_smp`` rising edge (section Resets). Each is released by a synchronizer of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ The outputs therefore change only at ``clk_core`` rising edges and hold beam j d
 Periods and lines
 -----------------
 
-A period is valid when ``smp_valid`` was high at its capture edge and the period was transferred normally. Periods are numbered by a sample index n that increases by one every period, valid or not. A line is a run of consecutive valid periods. The first valid period after an invalid one, and the first valid period after the core leaves reset, is a line start. For a valid period, k is the number of periods since its line start (k = 0 at line start), saturating at 511.
+A period is valid when ``smp_valid`` was high at its capture edge and the period was transferred normally. Periods are numbered by a sample index n that increases by one every period, valid or not. n is 0 in the period at which the core aligns after ``rst_core_n``. A line is a run of consecutive valid periods. The first valid period after an invalid one, and the first valid period after the core leaves reset, is a line start. For a valid period, k is the number of periods since its line start (k = 0 at line start), saturating at 511.
 
 The sample of element e in period n is x_e(n), the signed 10-bit value at bits 10e+9:10e. Only samples of the current line are ever used. A tap that would reach a sample from before the line start contributes nothing and is not a miss.
 
@@ -208,7 +208,7 @@ A disabled beam still occupies its output cycle with ``beam_valid`` high, a zero
 Steering updates
 ----------------
 
-Software writes the staging registers over APB and then commits them. The commit is copied into the core's pending set. The pending set is taken into use at the next line start, for the whole line, by the request pass and by the lanes alike. A commit therefore never changes steering inside a line. ``STATUS.COMMIT_BUSY`` is high from the commit write until the core has either kept the commit in its pending set or dropped it because of a reset.
+Software writes the staging registers over APB and then commits them. The commit is copied into the core's pending set. The pending set is taken into use at the next line start, for the whole line, by the request pass and by the lanes alike. A commit therefore never changes steering inside a line. ``STATUS.COMMIT_BUSY`` is high from the first wait state of a ``COMMIT`` write with ``GO`` until the core has either kept the commit in its pending set or dropped it because of a reset, and the handshake has returned to idle. When ``rst_core_n`` drops a commit, ``COMMIT_BUSY`` falls at most four ``pclk`` edges after ``rst_core_n`` falls.
 
 The request copy loads the pending set at edge E+2 of a line-start period. A commit kept in the pending set at edge E+1 or earlier applies to that line, and one kept at E+2 or later applies from the following line start.
 
@@ -265,21 +265,22 @@ Addresses are byte addresses on ``paddr[11:0]``. Reserved bits read as zero and 
      - R
      - bit 0 ``PHASE_ERROR`` (sticky), bit 1 ``ALIGNED``
 
-The beam registers are indexed by i = 8s + j. Registers of beams j >= ``LANES``/4, and every address not in the table, are unmapped. ``REFERENCE`` fields and ``BEAM_ENABLE`` bits of beams that do not exist read as zero and ignore writes.
+The beam registers are indexed by i = 8s + j. Registers of beams j >= ``LANES``/4, and every address not in the table, are unmapped. ``BEAM_ENABLE`` bits of beams that do not exist read as zero and ignore writes, and a ``REFERENCE`` field written with such a beam holds 0.
 
 APB behaviour
 ~~~~~~~~~~~~~
 
-The slave follows APB3. ``prdata`` is zero except in the access phase of a completed read. An access completes with ``pslverr`` high, no effect and zero read data when:
+The slave follows APB3. ``prdata`` is zero except in the cycle in which a read completes without ``pslverr``. An access completes with ``pslverr`` high, no effect and zero read data when:
 
 * the address is unmapped, or it writes a read-only register (``STATUS``, ``MISS_COUNT``, ``CORE_STATUS``);
 * it reads ``MISS_COUNT`` or ``CORE_STATUS``, or writes ``COMMIT``, while ``STATUS.CORE_RESET`` is high;
-* it waits on the core (below) and ``STATUS.CORE_RESET`` rises before the core answers.
+* it waits on the core (below) and ``STATUS.CORE_RESET`` is high before or when the wait ends.
 
 Accesses complete without wait states, except:
 
 * while the tile's internal ``pclk`` reset is still active after ``presetn`` has risen, ``pready`` is low. An access that is in its setup or access phase then completes normally once the internal reset has ended.
 * a write to ``COMMIT`` or to a staging register waits while ``STATUS.COMMIT_BUSY`` is high.
+* a write to ``COMMIT`` with ``GO`` high then sends the commit to the core and waits until the core has kept it in its pending set (three or four wait states with a 40 ns ``pclk``).
 * a read of ``MISS_COUNT`` or ``CORE_STATUS`` waits until the core has loaded its snapshot of all eight counters and the status (a four-phase handshake), and a following such read waits until the handshake has returned to idle. The read returns the snapshot.
 
 A read of any other register returns its current value without waiting. A write to ``COMMIT`` with ``GO`` low has no effect.
@@ -287,7 +288,7 @@ A read of any other register returns its current value without waiting. A write 
 Clock domain crossings
 ----------------------
 
-The commit and the counter snapshot each use a four-phase level request and acknowledge between ``pclk`` and ``clk_core``, each direction through a two-stage synchronizer. The staging registers are held stable while a commit request is high, and the core copies them into a capture set when it sees the request. The capture set moves to the pending set, and the acknowledge rises, only if the synchronized request is still high four core cycles after the copy, so that a copy torn by ``presetn`` is dropped and the previous pending set survives. The snapshot registers are loaded before the acknowledge rises and are read by ``pclk`` only after it has been seen. ``clk_smp`` to ``clk_core`` is timed as a related-clock path.
+The commit and the counter snapshot each use a four-phase level request and acknowledge between ``pclk`` and ``clk_core``, each direction through a two-stage synchronizer. The staging registers are held stable while a commit request is high, and the core copies them into a capture set when it sees the request. The capture set moves to the pending set, and the acknowledge rises, only if the synchronized request is still high four core cycles after the copy, so that a copy torn by ``presetn`` is dropped and the previous pending set survives. The snapshot registers are loaded before the acknowledge rises and are read by ``pclk`` only after it has been seen. They have no reset, so a core reset after the acknowledge leaves them as loaded. ``clk_smp`` to ``clk_core`` is timed as a related-clock path. ``pclk`` may stop at any time outside the cycles that a reset needs, and ``clk_smp`` may stop for whole periods, which are then invalid and set no phase error.
 
 Resets
 ------
@@ -295,10 +296,10 @@ Resets
 Each reset alone has the following effect. No port accepts a transfer while the logic behind it is in reset. Every reset must be held low for at least four cycles of each clock that it acts on, and ``rst_core_n`` for at least four ``pclk`` cycles, so that the ``pclk`` side has dropped any request to the core before the core leaves reset.
 
 ``rst_core_n``
-  The core pipeline, the miss counters, the snapshot, the pending set and the steering copies of the request pass and the lanes clear. The outputs are zero while the core is in reset. After release the core aligns to ``clk_smp`` (below) and ``beam_valid`` stays low until a new line starts. ``STATUS.CORE_RESET`` is high on ``pclk`` from at most three ``pclk`` edges after assertion until at most five edges after release. APB accesses to core state, and any access waiting on the core, complete with ``pslverr``. A pending commit is lost. The staging registers keep their values.
+  The core pipeline, the miss counters, the pending set and the steering copies of the request pass and the lanes clear. The counter snapshot keeps its values. The outputs are zero while the core is in reset. After release the core aligns to ``clk_smp`` (below) and ``beam_valid`` stays low until a new line starts. ``STATUS.CORE_RESET`` is high on ``pclk`` from at most three ``pclk`` edges after assertion until at most five edges after release. APB accesses to core state, and any access waiting on the core, complete with ``pslverr``. A commit that the core has not kept is lost, and its ``COMMIT`` write completes with ``pslverr``. The staging registers keep their values.
 
 ``rst_smp_n``
-  The capture registers and the capture toggle clear synchronously on ``clk_smp``, so they change only at ``clk_smp`` edges. The clear takes effect at the third ``clk_smp`` rising edge after ``rst_smp_n`` falls, because the synchronized reset passes two more flops first. The periods captured at the first two edges are delivered normally, and the core sees invalid periods from the third on, which ends the line. After release, capture resumes at a ``clk_smp`` edge and the first valid period starts a new line.
+  The capture registers and the capture toggle clear synchronously on ``clk_smp``, so they change only at ``clk_smp`` edges. The clear takes effect at the third ``clk_smp`` rising edge after ``rst_smp_n`` falls, because the synchronized reset passes two more flops first. The periods captured at the first two edges are delivered normally, and the core sees invalid periods from the third on, which ends the line. After release, capture resumes at the fifth ``clk_smp`` rising edge after ``rst_smp_n`` rises, and the first valid period starts a new line.
 
 ``presetn``
   The staging registers return to zero and both handshakes return to idle on the ``pclk`` side. A commit whose request drops before the core has kept it is lost, and the core keeps its pending set and the copies in use. Counters and the data path are not affected.
@@ -306,17 +307,18 @@ Each reset alone has the following effect. No port accepts a transfer while the 
 Alignment after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The capture toggle flips at every ``clk_smp`` edge. After ``rst_core_n`` is released, the core first loads the toggle without comparing it, then takes the first change of the toggle as the transfer edge E+1 of a period and runs a free phase counter from it (``CORE_STATUS.ALIGNED`` is set). At every later phase-0 edge the core transfers a period, valid only if the toggle changed and the captured ``smp_valid`` is high. A toggle change at any other phase is ignored and sets the sticky ``CORE_STATUS.PHASE_ERROR``, and the periods it would have carried are invalid. Only ``rst_core_n`` realigns the core.
+The capture toggle flips at every ``clk_smp`` edge. After ``rst_core_n`` is released, the core first loads the toggle without comparing it, then takes the first change of the toggle as the transfer edge E+1 of a period and runs a free phase counter from it (``CORE_STATUS.ALIGNED`` is set). The period whose toggle change aligns the core is transferred like any later one, and is valid if its ``smp_valid`` was high. At every later phase-0 edge the core transfers a period, valid only if the toggle changed and the captured ``smp_valid`` is high. A toggle change at any other phase is ignored and sets the sticky ``CORE_STATUS.PHASE_ERROR``, and the periods it would have carried are invalid. Only ``rst_core_n`` realigns the core.
 
 Where requests meet
 -------------------
 
 * Several spare requests on one bank slot: the grant table above decides, by beam and column order.
 * A write and a read of one window: every bank frame reads in slots 0 to 6 and writes in slot 7, so a read in a period always sees the window as written up to the previous period. The legal range keeps taps off the word that slot 7 overwrites.
-* APB writes during a commit: the write waits with ``pready`` low until the commit has been kept or dropped, and then lands in the staging registers for the next commit.
+* APB writes during a commit: the write waits with ``pready`` low until the commit has been kept or dropped and the handshake is idle, and then lands in the staging registers for the next commit.
 * A commit at line start: the pending set is sampled at edge E+2 of the line start. A commit kept at that edge or later applies from the next line start, and one kept before it applies to this line.
 * A commit and ``presetn``: the commit is either kept whole or dropped whole, and a dropped commit leaves the previous pending set in place.
-* A counter read and ``rst_core_n``: the read completes with ``pslverr`` if the core reset is seen before the snapshot acknowledge, and with the snapshot otherwise.
+* A commit and ``rst_core_n``: the ``COMMIT`` write completes with ``pslverr`` if the core reset is seen before or with the commit acknowledge, and without error otherwise. A commit kept before the reset is then cleared with the pending set.
+* A counter read and ``rst_core_n``: the read completes with ``pslverr`` if the core reset is seen before or with the snapshot acknowledge, and with the snapshot otherwise.
 * Two accesses waiting on the core: APB allows only one access at a time, so there is no order to decide.
 
 Scan and test
