@@ -274,7 +274,7 @@ The slave follows APB3. ``prdata`` is zero except in the cycle in which a read c
 
 * the address is unmapped, or it writes a read-only register (``STATUS``, ``MISS_COUNT``, ``CORE_STATUS``);
 * it reads ``MISS_COUNT`` or ``CORE_STATUS``, or writes ``COMMIT``, while ``STATUS.CORE_RESET`` is high;
-* it waits on the core (below) and ``STATUS.CORE_RESET`` is high before or when the wait ends.
+* it waits on the core (below) and ``STATUS.CORE_RESET`` rises before ``pready`` does.
 
 Accesses complete without wait states, except:
 

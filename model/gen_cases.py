@@ -55,6 +55,10 @@ ALL_BEAMS = (1 << 16) - 1
 # Periods captured at the first clk_smp edges after rst_smp_n falls, still delivered normally
 SMP_RESET_DELIVERED = 2
 
+# Resets pulled by the testbench in core_reset_read, as many as its leads and delays
+COMMIT_LEADS = 8
+CUT_READS = 41
+
 
 def slots(steering):
     values = steering.registers()
@@ -221,6 +225,19 @@ class Case:
         self.add(False, action=ACTION_CORE_RELEASE, phase=release_phase)
         self.core_in_reset = False
         self.idle(3)
+
+    def bench_core_reset(self, mark, cost_ns):
+        """A mark whose sequence pulls rst_core_n and releases it itself.
+
+        The reset falls at a time that the periods do not fix, so the port stays invalid from the
+        mark until the sequence is over.
+        """
+        self.settle()
+        self.mark(mark, cost_ns)
+        self.add(False)
+        self.enter_core_reset()
+        self.settle()
+        self.core_in_reset = False
 
     # MODEL AND FILES
     def evaluate(self):
@@ -742,8 +759,31 @@ def build_core_reset():
 
 
 def build_core_reset_read():
-    """rst_core_n during a MISS_COUNT read and during a staging write that waits for a commit."""
-    return core_reset_case("core_reset_read", 12, [(1, 6), (4, 2), (1, 1)])
+    """rst_core_n during a MISS_COUNT read and during a staging write that waits for a commit.
+
+    Then a COMMIT write just after rst_core_n falls, and counter reads that the reset cuts at a
+    growing delay, one reset for each lead or delay of the bench.
+    """
+    case = core_reset_case("core_reset_read", 12, [(1, 6), (4, 2), (1, 1)])
+
+    for _ in range(COMMIT_LEADS):
+        case.line(8)
+        case.bench_core_reset(5, cost_ns=1000.0)
+
+    # The commit brings back the out-of-range beams, so every counter has grown before the read.
+    for _ in range(CUT_READS):
+        case.go()
+        case.settle()
+        case.line(6)
+        case.bench_core_reset(6, cost_ns=1500.0)
+
+    case.go()
+    case.settle()
+    case.line(25)
+    case.idle(3)
+    case.check()
+    case.settle()
+    return case
 
 
 # SAMPLE RESET

@@ -89,6 +89,11 @@ module mbf_tile_tb;
   localparam int APB_TIMEOUT = 400;       // pclk cycles
   localparam int MAX_REPORTS = 30;
 
+  // Resets that the bench pulls itself
+  localparam int CORE_RESET_HOLD = 40;    // clk_core cycles
+  localparam int COMMIT_LEADS    = 8;
+  localparam int CUT_DELAYS      = 41;
+
   // TEST DATA
   logic [351:0] stimulus [MAX_PERIODS];
   logic [271:0] expected [MAX_PERIODS];
@@ -698,6 +703,99 @@ module mbf_tile_tb;
     wait_commit();
   endtask
 
+  // rst_core_n low after a delay, released a quarter cycle after a clk_core edge
+  task automatic pulse_core_reset(input real delay);
+    #(delay);
+    assert_core_reset();
+    repeat (CORE_RESET_HOLD) @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b1;
+  endtask
+
+  // COMMIT written just after rst_core_n falls
+  int commit_leads;
+
+  task automatic commit_in_core_reset();
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    real         lead;                    // ns from rst_core_n falling to the edge that starts the write
+
+    lead = 1.0 + 38.0 * (commit_leads % COMMIT_LEADS) / (COMMIT_LEADS - 1);
+    commit_leads++;
+    @(posedge pclk);
+    fork
+      pulse_core_reset(40.0 - lead);
+      begin
+        @(posedge pclk);
+        #1;
+        apb_access(1'b1, COMMIT, 32'h1, data, error, waits);
+      end
+    join
+    if (error !== 1'b1)
+      fail($sformatf("COMMIT write started %.1f ns after rst_core_n fell: PSLVERR %b after %0d wait states, expected 1",
+                     lead, error, waits));
+    wait_after_release();
+    expect_read(STATUS, 32'h0, "STATUS after a COMMIT write in core reset");
+  endtask
+
+  // Counter reads cut by rst_core_n after the pclk edge that starts them
+  int cut_reads;
+  int cut_refused;
+  int cut_snapshot;
+  int cut_late;                           // reset after the read completed
+
+  task automatic counter_read_cut();
+    logic [11:0] address;
+    logic [31:0] earlier;
+    logic [31:0] data;
+    logic        error;
+    logic        kept;
+    logic        in_reset;
+    string       timing;
+    int          bank;
+    int          waits;
+    real         delay;
+
+    // The delays stay 2 ns off the pclk edges, so that no reset races the edge that loads prdata.
+    bank = (cut_reads / 2) % 8;
+    address = (cut_reads % 2 == 0) ? MISS_COUNT + 12'(4 * bank) : CORE_STATUS;
+    delay = 42.0 + 4.0 * (cut_reads % CUT_DELAYS);
+    cut_reads++;
+
+    apb_read(MISS_COUNT + 12'(4 * bank), earlier, 1'b0, waits);
+    if (earlier == 0) fail($sformatf("MISS_COUNT[%0d] has not grown before a cut read", bank));
+
+    // The snapshot handshake is idle again by the last of these edges.
+    repeat (4) @(posedge pclk);
+    fork
+      pulse_core_reset(delay);
+      begin
+        #1;
+        apb_access(1'b0, address, 32'h0, data, error, waits);
+        in_reset = !rst_core_n;
+      end
+    join
+
+    if (address == CORE_STATUS) kept = data === 32'h2;
+    else kept = data[31:16] === 16'h0 && data >= earlier;
+    if (in_reset) timing = "during";
+    else timing = "after";
+    $display("cut read of 0x%03h, rst_core_n %.0f ns into the read and %s it: PSLVERR %b, 0x%08h after %0d wait states",
+             address, delay, timing, error, data, waits);
+    if (error) cut_refused++;
+    else if (kept && !in_reset) cut_late++;
+    else if (kept) cut_snapshot++;
+    else if (address == CORE_STATUS)
+      fail($sformatf("CORE_STATUS read cut by rst_core_n %.0f ns into the read: 0x%08h, expected PSLVERR or ALIGNED",
+                     delay, data));
+    else
+      fail($sformatf("MISS_COUNT[%0d] read cut by rst_core_n %.0f ns into the read: %0d, expected PSLVERR or at least %0d",
+                     bank, delay, data, earlier));
+
+    wait_after_release();
+  endtask
+
   task automatic special(int mark);
     case ({test, "/", $sformatf("%0d", mark)})
       "apb_map/1":         register_map();
@@ -705,6 +803,8 @@ module mbf_tile_tb;
       "core_reset/2":      refused_in_reset();
       "core_reset/3":      access_after_core_reset();
       "core_reset_read/4": reset_during_commit();
+      "core_reset_read/5": commit_in_core_reset();
+      "core_reset_read/6": counter_read_cut();
       "smp_reset/1":       access_after_smp_reset();
       "apb_reset/1":       commit_cut_by_presetn(32'h3, 10.0);
       "apb_reset/2":       commit_cut_by_presetn(32'h1, 20.0);
@@ -725,6 +825,11 @@ module mbf_tile_tb;
     events_taken = 0;
     total_misses = 0;
     pclk_edges = 0;
+    commit_leads = 0;
+    cut_reads = 0;
+    cut_refused = 0;
+    cut_snapshot = 0;
+    cut_late = 0;
     foreach (shadow[i]) shadow[i] = '0;
     foreach (last_counts[i]) last_counts[i] = '0;
     #1;
@@ -787,6 +892,9 @@ module mbf_tile_tb;
       $display("FIGURE latency_cycles %0d", latency_worst);
       $display("FIGURE misses %0d", total_misses);
     end
+    if (cut_reads != 0)
+      $display("cut reads: %0d with PSLVERR, %0d with the snapshot, %0d complete before the reset, %0d wrong",
+               cut_refused, cut_snapshot, cut_late, cut_reads - cut_refused - cut_snapshot - cut_late);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
