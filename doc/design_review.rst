@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through it. A second set of cases was found later by reading the plan and the requirements. A third set (L-1 to L-6) came from reading the results of runs R1 to R5, and the new floorplan (implementation plan, section Floorplan) was reviewed in the same way as the first plan, against the requirements and that section alone (F-1 to F-4). Every fault below was shown with a failing case, and each is fixed unless its row says otherwise. The last column names the testbench run (``+test=`` name) or the flow run that covers it.
+The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through it. A second set of cases was found later by reading the plan and the requirements. A third set (L-1 to L-6) came from reading the results of runs R1 to R5, and the new floorplan (implementation plan, section Floorplan) was reviewed in the same way as the first plan, against the requirements and that section alone (F-1 to F-4). A fifth set (A-1 to A-3) came from driving ``rst_core_n`` against APB accesses at chosen times, and from reading the clock-target check against the requirements. Every fault below was shown with a failing case, and each is fixed unless its row says otherwise. The last column names the testbench run (``+test=`` name) or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +50,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - DR-8
      - The ``clk_smp`` alignment at the transfer registers did not fit the allowed skews.
      - moderate
-     - A dedicated ``clk_core`` branch for the transfer registers and a ``clk_smp`` tree, both built to 0.2 ns, with the ``clk_smp`` mean 0.1 ns later.
-     - clock target script at both corners (routed run)
+     - ``clk_smp`` gets its own tree and is delayed at its port so that its mean lands 0.1 ns after the mean of the transfer registers at both corners. The tree stage sets that delay on estimated parasitics and the ECO stage trims it on extracted ones. The transfer registers stay on the ``clk_core`` tree behind the clock gates of the transfer stage, with no branch of their own.
+     - clock target script at both corners (routed run): ``clk_smp`` skew, worst pair and the mean offset within 0.15 ns of plan
    * - DR-9
      - The plan quoted SRAM clock-to-data and address setup below the Liberty figures.
      - moderate
@@ -75,7 +75,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - R2-4
      - The asynchronously asserted output of a reset synchronizer fed ``pready``, ``pslverr`` and the capture clear as data, inside their setup window.
      - serious
-     - Such an output passes two more flops without reset in its own domain before it is used as data or as a synchronous clear.
+     - Such an output passes two more flops without reset in its own domain before it is used as data or as a synchronous clear. No register that ``pclk`` reads as data is cleared by the core reset (A-2).
      - ``apb_reset``, ``core_reset_read``, ``smp_reset`` for the function, and the RTL netlist check ``make reset-use``, which fails when a synchronizer output reaches data through fewer than two flops
    * - R2-5
      - An APB write in the first cycle after ``presetn`` was acknowledged while the register was still in reset.
@@ -157,3 +157,18 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - minor
      - The plan gives the width between the pin edges, the halo inside the channel and the 1.04 um between the groups.
      - plan only
+   * - A-1
+     - A ``COMMIT`` write with ``GO`` set up just after ``rst_core_n`` fell ended OKAY with no wait state, because ``pclk`` sees the core reset two edges late, and the commit never reached the core.
+     - serious
+     - The write sends the commit while it waits and completes only once the core has kept it, or with ``pslverr`` when the core reset is seen first. An access that waited also takes ``pslverr`` when the core reset ends its wait.
+     - ``core_reset_read`` (eight leads of the reset before the write's setup phase)
+   * - A-2
+     - A ``MISS_COUNT`` or ``CORE_STATUS`` read cut by ``rst_core_n`` after the snapshot acknowledge returned zero with OKAY, because the core reset cleared the snapshot while ``pclk`` could still load ``prdata`` from it (the R2-4 pattern on another path).
+     - serious
+     - The snapshot registers have no reset and hold what was loaded before the acknowledge.
+     - ``core_reset_read`` (41 reads, the reset 42 to 202 ns into the read)
+   * - A-3
+     - The clock-target check never compared the ``clk_smp`` offset with its plan, and the tree's delay loop stopped on the slow corner's estimate alone (R24: -0.014 and -0.030 ns against a plan of +0.10 ns).
+     - moderate
+     - The check compares the mean offset with its plan at each corner, the tree stage aims at both corners and the ECO stage trims the offset on extracted parasitics (DR-8).
+     - clock target script at both corners (routed run)
