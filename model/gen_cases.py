@@ -729,8 +729,9 @@ def core_reset_case(name, seed, episodes):
     for mark, phase in episodes:
         case.line(18)
         if mark in (1, 4):
-            # The bench pulls rst_core_n itself, in the middle of an APB access.
-            case.mark(mark, cost_ns=600.0)
+            # The bench pulls rst_core_n itself, in the middle of an APB access, before the next
+            # period is captured. After mark 4 it reads back every staging register.
+            case.mark(mark, cost_ns=600.0 if mark == 1 else 5000.0)
             case.add(True, valid=False)
             case.enter_core_reset()
             case.more(4)
@@ -759,7 +760,7 @@ def build_core_reset():
 
 
 def build_core_reset_read():
-    """rst_core_n during a MISS_COUNT read and during a staging write that waits for a commit.
+    """rst_core_n during a MISS_COUNT read and in the setup phase of a COMMIT write with GO.
 
     Then a COMMIT write just after rst_core_n falls, and counter reads that the reset cuts at a
     growing delay, one reset for each lead or delay of the bench.

@@ -609,34 +609,26 @@ module mbf_tile_tb;
     wait_after_release();
   endtask
 
-  // rst_core_n while a staging write waits for a commit
+  // rst_core_n in the setup phase of a COMMIT write with GO
   task automatic reset_during_commit();
-    int waits;
-    apb_write(COMMIT, 32'h1, 1'b0, waits);
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = 1'b1;
-    paddr = BASE + 12'h070;
-    pwdata = ~shadow[16 + 7] & 32'h7FF;
-    #4;
-    assert_core_reset();
-    @(posedge pclk);
-    #1;
-    penable = 1'b1;
-    waits = 0;
-    forever begin
-      @(negedge pclk);
-      if (pready) break;
-      if (++waits > APB_TIMEOUT) break;
-    end
-    if (!pready || !pslverr)
-      fail($sformatf("staging write cut by rst_core_n: pready %b pslverr %b", pready, pslverr));
-    @(posedge pclk);
-    #1;
-    apb_idle();
-    expect_read(BASE + 12'h070, shadow[16 + 7], "staging write refused in core reset");
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+
+    fork
+      begin
+        #4;
+        assert_core_reset();
+      end
+      apb_access(1'b1, COMMIT, 32'h1, data, error, waits);
+    join
+    if (error !== 1'b1)
+      fail($sformatf("COMMIT write cut by rst_core_n: PSLVERR %b after %0d wait states, expected 1", error, waits));
     wait (rst_core_n);
     wait_after_release();
+
+    for (int slot = 0; slot < 64; slot++)
+      if (slot_used(slot)) expect_read(slot_address(slot), shadow[slot], "staging value after rst_core_n");
     wait_commit();
   endtask
 
@@ -683,19 +675,33 @@ module mbf_tile_tb;
     if (data !== 32'h2) fail($sformatf("CORE_STATUS is 0x%0h after rst_smp_n, expected 0x2", data));
   endtask
 
-  // presetn shortly after a GO, then a write in the first pclk cycle
+  // presetn while a COMMIT write with GO waits, then a write in the first pclk cycle
   task automatic commit_cut_by_presetn(input logic [31:0] command, input real delay);
     int waits;
-    apb_write(COMMIT, command, 1'b0, waits);
+
+    // The commit request rises at the edge that samples the setup phase, so the delay counts from it.
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b1;
+    paddr = COMMIT;
+    pwdata = command;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
     #(delay - 1.0);
+    if (pready !== 1'b0) fail($sformatf("COMMIT write 0x%0h ready without a wait state", command));
+
+    // presetn ends the transfer
     presetn = 1'b0;
+    apb_idle();
     foreach (shadow[i]) shadow[i] = '0;
     @(posedge pclk);
     #1;
     if (prdata !== 0) fail($sformatf("prdata 0x%08h with presetn low", prdata));
-    @(posedge pclk);
+    repeat (4) @(posedge pclk);
     #1;
     presetn = 1'b1;
+
     apb_write(BASE + 12'h050, 32'h2A5, 1'b0, waits);
     shadow[16 + 5] = 32'h2A5;
     for (int slot = 0; slot < 64; slot++)
