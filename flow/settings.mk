@@ -137,9 +137,9 @@ GR_CAP_MARGIN               := 20
 # DETAILED ROUTE
 # The router runs to its own end (64 iterations at most), at a pinned thread count so that a run
 # repeats. Run R1 had stopped it after iteration 1 with 68,726 violations on a floorplan that
-# did not route. Eleven threads leave four of the machine's fifteen cores for a side run of
-# four threads (an ECO or a probe on another database) without oversubscribing.
-ROUTE_THREADS        := 11
+# did not route. Fourteen threads leave one of the machine's fifteen cores for other work, so
+# no side run of its own goes beside the router or the ECO stage.
+ROUTE_THREADS        := 14
 DETAIL_ROUTE_END_ITER := 64
 # Congestion iterations of the ECO stage's incremental global route. What overflow is left goes
 # to the detailed router, which resolves it locally.
