@@ -3,6 +3,16 @@ Release notes of mbf_tile
 
 Release 1.1 is tagged ``v1.1``. Its database passes the release sign-off (``signoff run --release``, SIGNOFF PASS). It misses one of the project's own targets, the ``clk_core`` insertion delay at the slow corner, and the whole sign-off run with the kit's extra DRC rules was not finished on it. Outline, pins, supply grid and scan chains are those of release 1.0, so a chip floorplan made against 1.0 stands.
 
+Known faults of release 1.1
+---------------------------
+
+Release 1.1 is built from RTL 15eb732, which has two faults of the APB side against ``rst_core_n`` (design review, cases A-1 and A-2):
+
+* a ``COMMIT`` write with ``GO`` set up within about two ``pclk`` cycles after ``rst_core_n`` falls completes OKAY and the commit is lost, so ``STATUS.COMMIT_BUSY`` reads low with no commit kept;
+* a ``MISS_COUNT`` or ``CORE_STATUS`` read cut by ``rst_core_n`` after the snapshot acknowledge can return zero without ``pslverr``.
+
+Software on release 1.1 can avoid both by not accessing ``COMMIT``, ``MISS_COUNT`` or ``CORE_STATUS`` while ``rst_core_n`` may fall, and by writing ``COMMIT.GO`` again after every core reset. RTL f2f87fa mends both and changes the ``COMMIT`` write, which now waits until the core has kept the commit (interface note, section APB behaviour). No release is built from it yet.
+
 Release 1.1 database
 --------------------
 

@@ -6,18 +6,18 @@
 
 Run R24's final database: the eight SRAMs stand upright against the north edge in facing pairs, each channel holding its pair's bank logic and opening south onto the lanes, the request pass and the sample capture (implementation plan, section Floorplan).
 
-**Status: signed off in release mode.** Release 1.1 (tag `v1.1`) is run R24. `signoff run signoff/mbf_tile.toml --release` on R24 at commit 6767769 ended **SIGNOFF PASS**, 30 checks passed (`runs/r24-signoff.txt`). The project's own clock-target check still misses one target (the latest `clk_core` sink at 2.782 ns against 2.7 ns, slow corner), and the whole run without `--release`, which adds the kit's extra DRC rules, was not finished on R24. Release 1.0 (tag `v1.0`, run R23) was not signed off.
+**Status: not signed off at the current RTL.** RTL f2f87fa mends two faults of the APB side against `rst_core_n` (design review, cases A-1 and A-2), so the layout has to be built again. That run, R25 in `build/c25`, is not finished and has no sign-off (`runs/runs.rst`). Release 1.1 (tag `v1.1`, run R24, RTL 15eb732) passed `signoff run --release` with SIGNOFF PASS, 30 checks passed (`runs/r24-signoff.txt`), but has both faults (release notes, section Known faults of release 1.1). Release 1.0 (tag `v1.0`, run R23) was not signed off.
 
 ## Targets and results
 
-Figures name their run. Bench, coverage and mutant figures come from the release sign-off of R24 on RTL 15eb732. Layout figures come from run R24: R20's stages from a clean checkout (commit 48318ee) up to scan-shift hold, R21's global and detailed route (commit d505b02), then the ECO stage at commit e48b49a and the final stage, all in `build/c24` (records R21, R22 and R23, and R24). Sign-off figures come from `signoff run --release` on R24 at commit 6767769, and the project's checks from `make -k project-checks` on R24 at commit e48b49a.
+Figures name their run. Bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants` at commit 2f9688d on RTL f2f87fa (the same figures as R24's release sign-off on RTL 15eb732). Layout figures come from run R24: R20's stages from a clean checkout (commit 48318ee) up to scan-shift hold, R21's global and detailed route (commit d505b02), then the ECO stage at commit e48b49a and the final stage, all in `build/c24` (records R21, R22 and R23, and R24). Sign-off figures come from `signoff run --release` on R24 at commit 6767769, and the project's checks from `make -k project-checks` on R24 at commit e48b49a.
 
-| Target | Limit | Measured (R24) | Source |
+| Target | Limit | Measured (R24, RTL 15eb732, unless marked) | Source |
 |---|---|---|---|
-| Partial beams per core cycle | 2.0 or more | 2.0 | signoff bench |
-| Latency | 22 cycles or less | 22 | signoff bench |
-| Coverage, lines and branches | 90 % | 100 % and 99.6 % | signoff coverage |
-| Mutants caught, all and control | 85 % and 70 % (signoff's bars) | 93.3 % and 90 % | signoff mutants |
+| Partial beams per core cycle | 2.0 or more | 2.0 (RTL f2f87fa) | signoff bench |
+| Latency | 22 cycles or less | 22 (RTL f2f87fa) | signoff bench |
+| Coverage, lines and branches | 90 % | 100 % and 99.6 % (RTL f2f87fa) | signoff coverage |
+| Mutants caught, all and control | 85 % and 70 % (signoff's bars) | 93.3 % and 90 % (RTL f2f87fa) | signoff mutants |
 | Global-route overflow | none | 0 | route logs (R21, R24 ECO) |
 | Detailed route, antennas | zero | 0, 0 | route logs, signoff routing and antenna |
 | Setup, slow corner | no negative slack | +0.053 ns (R23 -0.373) | signoff slack |
@@ -27,7 +27,8 @@ Figures name their run. Bench, coverage and mutant figures come from the release
 | Static IR drop | 3 % per rail | 0.144 % VDD, 0.105 % VSS | signoff ir |
 | Power, function workload | reported | 171.7 mW | signoff power |
 | clk_core insertion | 2.7 ns | 2.782 ns slow, fast passes | `make clock-targets` |
-| clk_core skew, SRAM leads, clk_smp, hold buffers | as planned | all pass (skew 0.419 ns, hold buffers 1.582 %) | `make clock-targets` |
+| clk_core skew, SRAM leads, clk_smp skew and pairs, hold buffers | as planned | all pass (skew 0.419 ns, hold buffers 1.582 %) | `make clock-targets` |
+| clk_smp offset to the transfer registers | 0.10 ns, within 0.15 | -0.014 ns slow, -0.030 ns fast (skew schedule); not compared by the check at R24 | `make clock-targets` |
 | LVS, DRC (590 release rules) | clean | pass | signoff |
 | Scan shift, final netlist | every chain | 8 of 8 | `make scan_sim_final` |
 | Release sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | `runs/r24-signoff.txt` |
@@ -36,6 +37,9 @@ Figures name their run. Bench, coverage and mutant figures come from the release
 
 Closed:
 
+* A `COMMIT` write with `GO` now completes only once the core has kept the commit, and with `pslverr` when the core reset drops it, and the counter snapshot keeps its values through `rst_core_n` (RTL f2f87fa, design review A-1 and A-2). The bench drives `rst_core_n` against both at chosen times (`core_reset_read`), and both tests fail on RTL 15eb732.
+* The clock-target check compares the `clk_smp` offset with its plan at each corner, and the ECO stage trims that offset on extracted parasitics (design review A-3, DR-8).
+
 * The floorplan keeps every bank's logic in its own channel. Global routing converges on it with no overflow, and detailed routing and the antenna rounds end with no violation (R20, R21, R24).
 * Release sign-off passes on R24, with setup, hold in both modes, slew, capacitance and fanout met at every corner.
 * The ECO stage repairs on extracted parasitics and reroutes what it changes without lengthening it. Its incremental route takes no layer reserves on top of the routed wires (E33), scan-shift hold comes from a session with the shift constraints alone, and slew and SRAM-output capacitance are repaired to 10 % under their limits (record R24).
@@ -43,6 +47,10 @@ Closed:
 * The plan corrects the planned size to the measured 90,738 cells, and the specification's limits with the frozen outline are in `signoff/`.
 
 Open:
+
+* Run R25 (RTL f2f87fa) is not finished, so the current RTL has no layout, no sign-off and no clock-target result, and the figures of the table that come from a layout are R24's, on RTL 15eb732.
+* The clock-target check's failure demonstration (`make clock-targets-fail-demo`, on the database before the clock tree with estimated wires) stops with STA-0107 in this OpenROAD, because the flow's wire estimate sets both corners and the check loads one. The new `clk_smp` offset item has not yet been seen to fail on a bad input.
+* The tree stage's `clk_smp` delay steps range from 0.02 to 0.26 ns at the slow corner, and on R25 its last step put the estimated offset at +0.279 ns slow and +0.126 ns fast against a plan of 0.10 ns. The ECO stage can add delay but not take it away.
 
 * clk_core insertion 2.782 ns against 2.7 at the slow corner (R14 2.756, R21 2.781, R23 2.783). It comes from the SRAM lead of 0.9 ns over the register mean and the spread of the register tree, and only a new tree and route can change it (`signoff/pending`).
 * The whole sign-off run without `--release` on R24 passed every check but DRC; its DRC with the kit's extra rules (862 in all, which passed on R23) had not ended when it was stopped, so it has no verdict (`runs/r24-signoff.txt`).
