@@ -243,11 +243,13 @@ $(REPORTS)/clock_targets_%.txt: $(BUILD)/final.odb scripts/check_clock_targets.t
 
 clock-targets: $(REPORTS)/clock_targets_slow.txt $(REPORTS)/clock_targets_fast.txt
 
-# Passes only when the check fails on the database before the clock tree.
+# Passes only when the check fails on the database before the clock tree, the clk_smp offset
+# among its misses.
 clock-targets-fail-demo: $(BUILD)/2_3_scan_stitch.odb
 	! CHECK_DB=$< CHECK_CORNER=slow CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC="$(FUNC_SDC)" CHECK_ESTIMATE=1 \
 	  CHECK_REPORT=$(BUILD)/clock_targets_fail.txt $(OPENROAD) scripts/check_clock_targets.tcl > $(LOGS)/clock_targets_fail.log 2>&1
 	grep -q '^check_clock_targets: FAIL' $(LOGS)/clock_targets_fail.log
+	grep -q '^clk_smp offset.* FAIL$$' $(LOGS)/clock_targets_fail.log
 
 scan_sim_final: $(BUILD)/final.odb
 	NUM_THREADS=$(NUM_THREADS) scripts/scan_shift.sh $(BUILD)/final_logic.v $(REPORTS)/scan_chains.txt $(BUILD)/scan_sim_final

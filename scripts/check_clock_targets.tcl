@@ -32,7 +32,9 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
 } elseif {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE)} {
-  source $::env(RC_TCL)
+  # The flow's RC_TCL sets both corners and this session holds one, so the platform's nominal
+  # figures are taken.
+  source $::env(PLATFORM_RC)
   estimate_parasitics -placement
 } else {
   error "check_clock_targets: no parasitics: set CHECK_SPEF, or CHECK_ESTIMATE=1 before routing"

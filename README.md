@@ -38,7 +38,7 @@ Figures name their run. Bench, coverage and mutant figures come from `signoff ru
 Closed:
 
 * A `COMMIT` write with `GO` now completes only once the core has kept the commit, and with `pslverr` when the core reset drops it, and the counter snapshot keeps its values through `rst_core_n` (RTL f2f87fa, design review A-1 and A-2). The bench drives `rst_core_n` against both at chosen times (`core_reset_read`), and both tests fail on RTL 15eb732.
-* The clock-target check compares the `clk_smp` offset with its plan at each corner, and the ECO stage trims that offset on extracted parasitics (design review A-3, DR-8).
+* The clock-target check compares the `clk_smp` offset with its plan at each corner, and the ECO stage trims that offset on extracted parasitics (design review A-3, DR-8). `make clock-targets-fail-demo` on R25's database before the tree fails the check as it should, the offset among the misses (-47.819 ns, commit of this line).
 
 * The floorplan keeps every bank's logic in its own channel. Global routing converges on it with no overflow, and detailed routing and the antenna rounds end with no violation (R20, R21, R24).
 * Release sign-off passes on R24, with setup, hold in both modes, slew, capacitance and fanout met at every corner.
@@ -49,7 +49,6 @@ Closed:
 Open:
 
 * Run R25 (RTL f2f87fa) is not finished, so the current RTL has no layout, no sign-off and no clock-target result, and the figures of the table that come from a layout are R24's, on RTL 15eb732.
-* The clock-target check's failure demonstration (`make clock-targets-fail-demo`, on the database before the clock tree with estimated wires) stops with STA-0107 in this OpenROAD, because the flow's wire estimate sets both corners and the check loads one. The new `clk_smp` offset item has not yet been seen to fail on a bad input.
 * The tree stage's `clk_smp` delay steps range from 0.02 to 0.26 ns at the slow corner, and on R25 its last step put the estimated offset at +0.279 ns slow and +0.126 ns fast against a plan of 0.10 ns. The ECO stage can add delay but not take it away.
 
 * clk_core insertion 2.782 ns against 2.7 at the slow corner (R14 2.756, R21 2.781, R23 2.783). It comes from the SRAM lead of 0.9 ns over the register mean and the spread of the register tree, and only a new tree and route can change it (`signoff/pending`).
