@@ -1,0 +1,79 @@
+R25: the mended RTL from a clean checkout, stopped in the global-route stage
+============================================================================
+
+Run R25 lays out RTL f2f87fa, which mends the APB side against ``rst_core_n`` (design review,
+cases A-1 and A-2), from an empty build folder (``build/c25``, flow commit 7e17fe9, 8 threads).
+The stages up to scan-shift hold ran as planned. The global-route stage was stopped after
+2 h 13 min in its hold repair, which had not converged. No stage after it ran, so R25 has no
+routed database, no sign-off and no clock-target result.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 90,490 cells, 18,656 flops, 2,312,413 um2 (R20 to R24: 90,738 cells)
+   * - placement
+     - 62 % utilization, setup WNS -1.013 ns with ideal clocks
+   * - clock tree
+     - register mean 2.095 ns slow and 0.902 ns fast; SRAM lead 0.859 and 0.379 ns (plan 0.9 and 0.43); ``clk_smp`` 0.279 ns slow and 0.126 ns fast after the transfer registers (plan 0.10); setup -0.496 ns, hold +0.045 ns
+   * - scan-shift hold
+     - 1,383 hold buffers; shift hold +0.183 ns slow, +0.050 ns fast
+   * - global route
+     - overflow 0; setup -4.616 ns before repair, -1.492 ns after electrical repair, -0.497 ns after setup repair; hold -0.297 ns and then -0.367 ns (TNS -53.9 ns) at the fast corner, not repaired when the stage was stopped
+
+The ``clk_smp`` delay loop of the tree stage now stops when both corners are within 0.04 ns of
+the plan or either is 0.08 ns past it. Its steps vary from 0.02 to 0.26 ns at the slow corner,
+and the last one went from 0.083 ns short to 0.178 ns past the plan there:
+
+.. code-block:: text
+
+   clk_smp delay stage 11: short of plan by 0.083 ns slow, 0.093 ns fast
+   clk_smp delay stage 12: short of plan by -0.178 ns slow, -0.025 ns fast
+
+Hold repair after global route
+------------------------------
+
+The stage's hold repair runs inside the incremental global route, and each delay cell it
+inserts reroutes the dirty nets before the next timing update (a stack taken from the running
+process: ``RepairHold::makeHoldDelay``, ``EstimateParasitics::updateParasitics``,
+``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::mazeRouteMSMD``). With hundreds of
+endpoints to mend, it had legalized seven times in 80 minutes and printed no iteration line.
+Earlier runs reached this repair with hold close to zero (R21: -0.048 ns), so it ended quickly.
+
+Diagnostic E34 read the worst endpoint on R25's database after scan-shift hold, first with the
+placement estimate and then after a global route in a session of its own:
+
+.. code-block:: text
+
+                                    placement   global route
+   launch  slot_tag[7]_reg/CLK         0.844       0.892
+   capture copy_tag[7]_reg/CLK         0.982       1.396
+     clkbuf_3_6_0_clk_core/X arc       0.074       0.355
+     clkbuf_leaf_19_clk_core/X arc     0.092       0.203
+   hold slack (fast)                  +0.060      -0.297
+
+Diagnostic E35 compared the global-route length of the clock nets with their pins' bounding
+box. Of the 1,000 clock nets that the length report named, 24 are over their bounding box by
+300 um or more. The worst is ``clknet_2_3_0_clk_core``, an upper net of the tree of the clock
+gates, at 2,599 um against 589 um. Its driver stands at (1862, 1031) in the channel of banks 4
+and 5 and one load at (2131, 1115) in the channel of banks 6 and 7. Banks 5 and 6 stand between
+them from y = 888 to 1672 um, the clock layers are Metal4 and Metal5, and the net is routed round
+the south end of both SRAMs. The tree builder places its buffers without regard to the SRAM
+columns and the placement estimate takes the straight distance, so neither the tree's balance
+nor its hold repair sees such a detour until global route.
+
+What follows
+------------
+
+* The tree must keep each of its nets within one channel or route it round the columns on
+  purpose. One way is to build the tree per channel, with each channel's root fed from the
+  south area, as the SRAM branch already is. No such change was made or tried in this run.
+* The ``clk_smp`` delay loop needs a step small enough for the last stage, or a step that is
+  taken back when it passes the plan by more than it was short.
+* Not run on R25: detailed route, the ECO stage (with its new ``clk_smp`` trim, which has not
+  run on any database yet), the final stage, sign-off and the project's own checks.
