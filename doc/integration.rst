@@ -3,7 +3,7 @@ Integration notes
 
 The tile is delivered as a hard block with GDS, an abstract LEF, Liberty views at the slow and the fast corner, a gate netlist, SPEF at both corners and one SDC for each mode and corner. It is one of 64 tiles in the probe ASIC. Its neighbours on the west, north and east sides are the pitch-matched element array, so every wide interface sits on the south edge. The outline is frozen at 2683.20 x 1697.22 um (Implementation plan of mbf_tile, section RTL freeze), with the core at (20.16, 22.68) um and 2642.88 x 1651.86 um in size.
 
-Every figure below that comes from a layout is taken from run R24, the release, whose final database is ``build/c24/mbf_tile``. R24 starts from run R21's routed database (flow commit d505b02, RTL commit 15eb732), which was routed on the placement and scan stitch of run R20, built from a clean checkout at commit 48318ee. The revised ECO stage ran on it at flow commit e48b49a, followed by the final stage. Run R23 was made from the same routed database, and the ECO stage moves no pin and no supply strap, so R24 has R23's pins, floorplan, supply grid and scan chains. The release sign-off of R24 ran at commit 6767769 and passed (see Open items). The project's clock-target and scan checks ran at commit e48b49a, and the hand-off views, the skew schedule and the port clock arrival were made at commit 6767769 (the same flow files). The pin rules, budgets and supply rules below do not depend on the run.
+The behaviour given below is that of RTL f2f87fa, which has no layout yet. Release 1.1 is RTL 15eb732, whose ``COMMIT`` write completes without waiting for the core and whose counter snapshot clears on ``rst_core_n`` (release notes, section Known faults of release 1.1). Every figure below that comes from a layout is taken from run R24, the release, whose final database is ``build/c24/mbf_tile``. R24 starts from run R21's routed database (flow commit d505b02, RTL commit 15eb732), which was routed on the placement and scan stitch of run R20, built from a clean checkout at commit 48318ee. The revised ECO stage ran on it at flow commit e48b49a, followed by the final stage. Run R23 was made from the same routed database, and the ECO stage moves no pin and no supply strap, so R24 has R23's pins, floorplan, supply grid and scan chains. The release sign-off of R24 ran at commit 6767769 and passed (see Open items). The project's clock-target and scan checks ran at commit e48b49a, and the hand-off views, the skew schedule and the port clock arrival were made at commit 6767769 (the same flow files). The pin rules, budgets and supply rules below do not depend on the run.
 
 The views of the release were built from R24's final database with ``make views BUILD=build/c24/mbf_tile``. Their SDC gives exactly the worst port slacks of the project SDC in both modes and at both corners (0.0 ps apart), and every view was read back. Note that the SPEF of the views is the flow's own extraction, scaled by 1.11 at the slow corner and 0.89 at the fast one, and not the extraction that sign-off uses. Timed with the views' SPEF, the read-back of R24 gives a worst setup slack of -0.013 ns at the slow corner in function mode, while sign-off's own extraction of the same database gives +0.053 ns. A flat analysis with the delivered netlist and SPEF will therefore see a setup miss of 0.013 ns at the slow corner that sign-off does not. The read-back's worst hold slack at the fast corner is +0.018 ns (sign-off +0.029 ns).
 
