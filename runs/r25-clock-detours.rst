@@ -59,20 +59,35 @@ placement estimate and then after a global route in a session of its own:
 
 Diagnostic E35 compared the global-route length of the clock nets with their pins' bounding
 box. Of the 1,000 clock nets that the length report named, 24 are over their bounding box by
-300 um or more. The worst is ``clknet_2_3_0_clk_core``, an upper net of the tree of the clock
-gates, at 2,599 um against 589 um. Its driver stands at (1862, 1031) in the channel of banks 4
-and 5 and one load at (2131, 1115) in the channel of banks 6 and 7. Banks 5 and 6 stand between
-them from y = 888 to 1672 um, the clock layers are Metal4 and Metal5, and the net is routed round
-the south end of both SRAMs. The tree builder places its buffers without regard to the SRAM
-columns and the placement estimate takes the straight distance, so neither the tree's balance
-nor its hold repair sees such a detour until global route.
+300 um or more, 20 of them in the register tree. The nets of the path above connect buffers in
+different bank channels across the SRAM columns:
+
+.. code-block:: text
+
+   net                        pins  bounding box  report_wire_length  guides (E36)
+   clknet_2_3_0_clk_core         3        589 um             2599 um       1030 um
+   clknet_3_6_0_clk_core         4        945 um             1649 um       1678 um
+
+The driver of ``clknet_2_3_0_clk_core`` stands at (1862, 1031) in the channel of banks 4 and 5,
+and one load at (2131, 1115) in the channel of banks 6 and 7. The guides written in E36 cross
+banks 5 and 6 on Metal5 and make every vertical run on Metal4 inside a channel, since the SRAMs
+block Metal4, and the branch back to ``clkbuf_3_6_0_clk_core`` at (1720, 1209) runs east to
+x = 2002 um and back. ``clknet_3_6_0_clk_core`` reaches from that channel over both SRAMs to
+(2341, 1349) with 835 um of Metal4 in its guides. The guides sum the longer side of each
+gcell box, so they count a little high, and ``report_wire_length`` gives a larger figure for
+the first net than its guides hold. Either way these nets come out 1.75 times their bounding box
+or more. The tree builder places its buffers without regard to the SRAM columns and the
+placement estimate takes a Steiner tree on the bounding box, so neither the tree's balance
+nor its hold repair sees the extra wire until global route.
 
 What follows
 ------------
 
-* The tree must keep each of its nets within one channel or route it round the columns on
-  purpose. One way is to build the tree per channel, with each channel's root fed from the
-  south area, as the SRAM branch already is. No such change was made or tried in this run.
+* The tree must keep each of its nets within one channel, or be balanced and hold-repaired on
+  routed clock wires. One way is to build the tree per channel, with each channel's root fed
+  from the south area, as the SRAM branch already is. No such change was made or tried in this
+  run.
+* Hold repair after global route should not reroute after every delay cell.
 * The ``clk_smp`` delay loop needs a step small enough for the last stage, or a step that is
   taken back when it passes the plan by more than it was short.
 * Not run on R25: detailed route, the ECO stage (with its new ``clk_smp`` trim, which has not

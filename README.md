@@ -6,7 +6,7 @@
 
 Run R24's final database: the eight SRAMs stand upright against the north edge in facing pairs, each channel holding its pair's bank logic and opening south onto the lanes, the request pass and the sample capture (implementation plan, section Floorplan).
 
-**Status: not signed off at the current RTL.** RTL f2f87fa mends two faults of the APB side against `rst_core_n` (design review, cases A-1 and A-2), so the layout has to be built again. That run, R25 in `build/c25`, was stopped in its global-route stage, where clock-tree nets that cross an SRAM column detour round its south end and the hold repair did not converge, so the current RTL has no routed database and no sign-off (record R25). Release 1.1 (tag `v1.1`, run R24, RTL 15eb732) passed `signoff run --release` with SIGNOFF PASS, 30 checks passed (`runs/r24-signoff.txt`), but has both faults (release notes, section Known faults of release 1.1). Release 1.0 (tag `v1.0`, run R23) was not signed off.
+**Status: not signed off at the current RTL.** RTL f2f87fa mends two faults of the APB side against `rst_core_n` (design review, cases A-1 and A-2), so the layout has to be built again. That run, R25 in `build/c25`, was stopped in its global-route stage, where clock-tree nets that cross the SRAM columns come out far longer than the tree assumed and the hold repair did not converge, so the current RTL has no routed database and no sign-off (record R25). Release 1.1 (tag `v1.1`, run R24, RTL 15eb732) passed `signoff run --release` with SIGNOFF PASS, 30 checks passed (`runs/r24-signoff.txt`), but has both faults (release notes, section Known faults of release 1.1). Release 1.0 (tag `v1.0`, run R23) was not signed off.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ Closed:
 
 Open:
 
-* Run R25 (RTL f2f87fa, flow commit 7e17fe9) stopped in the global-route stage, so the current RTL has no routed layout, no sign-off and no clock-target result, and the figures of the table that come from a layout are R24's, on RTL 15eb732. The tree builder connects buffers in different bank channels with nets that the SRAM columns force round their south end (E35: `clknet_2_3_0_clk_core`, 2,599 um against a bounding box of 589 um), which neither the tree's balance nor its hold repair sees before global route. Hold there read -0.297 ns at the fast corner and the stage's hold repair, which reroutes after every delay cell, had not converged after 80 minutes (record R25). The tree needs nets that stay within a channel before the layout can be built again.
+* Run R25 (RTL f2f87fa, flow commit 7e17fe9) stopped in the global-route stage, so the current RTL has no routed layout, no sign-off and no clock-target result, and the figures of the table that come from a layout are R24's, on RTL 15eb732. The tree builder connects buffers in different bank channels with nets that must cross the SRAM columns on Metal5 and make their vertical runs inside the channels, so they route at 1.75 times their bounding box or more (E35, E36: `clknet_3_6_0_clk_core`, 1,678 um of guides against 945 um), which neither the tree's balance nor its hold repair sees before global route. Hold there read -0.297 ns at the fast corner and the stage's hold repair, which reroutes after every delay cell, had not converged after 80 minutes (record R25). The tree needs nets that stay within a channel before the layout can be built again.
 * The ECO stage's `clk_smp` trim has not run on any database.
 * The tree stage's `clk_smp` delay steps range from 0.02 to 0.26 ns at the slow corner, and on R25 its last step put the estimated offset at +0.279 ns slow and +0.126 ns fast against a plan of 0.10 ns. The ECO stage can add delay but not take it away.
 
