@@ -171,4 +171,4 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - The clock-target check never compared the ``clk_smp`` offset with its plan, and the tree's delay loop stopped on the slow corner's estimate alone (R24: -0.014 and -0.030 ns against a plan of +0.10 ns).
      - moderate
      - The check compares the mean offset with its plan at each corner, the tree stage aims at both corners and the ECO stage trims the offset on extracted parasitics (DR-8).
-     - clock target script at both corners (routed run)
+     - clock target script at both corners (routed run), not yet run on a routed database of the mended flow; its failure demonstration fails the offset before the tree (``make clock-targets-fail-demo``)
