@@ -95,13 +95,15 @@ proc master_snapshot {} {
   }
   return $masters
 }
-# Legalizes the cells that are new or have another master than in the snapshot; every other
-# placed cell is locked meanwhile and placed again as it was after.
-proc legalize_changed {masters} {
+# Legalizes the cells that are new or have another master than in the snapshot, and the cells
+# named in free (moved ones); every other placed cell is locked meanwhile and placed again as it
+# was after.
+proc legalize_changed {masters {free {}}} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
+    if {$name in $free} continue
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -206,8 +208,60 @@ while 1 {
 }
 puts "eco: $smp_trims clk_smp delay buffers"
 
+# REGISTERS ON INNER TREE NETS
+# The tree builder leaves a few registers on a net of the tree's inner levels (clknet_L_I_0_*,
+# which also drives the next level's buffers), far from that net's driver and one level early.
+# On R26 three registers of shared_clk hung so (E43, E46), and one of them,
+# u_memory.u_request_pass.g_shared[4].start_q[0]_reg, read 173.75 ps of clock slew at the typical
+# corner at sign-off against 150. Every child of that net already drives 8 loads, the fanout
+# limit, so the register cannot move to one; each such register gets a buf_2 of its own at its
+# clock pin instead, which takes the slew off the long net and brings it to the leaf level's
+# depth. Its nearest hold slack on R26 was 0.28 ns at the fast corner; hold repair follows.
+proc eco_buffer_inner_clock_sinks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_[0-9]+_[0-9]+_[0-9]+_} [$net getName]]} continue
+    set children 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        incr children
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {$children} {
+      set sinks [concat $sinks $registers]
+    }
+  }
+  set index 0
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set pin [sta::find_pin [string map {\\ ""} "[$inst getName]/CLK"]]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "eco: clock pin of [$inst getName] not found"
+    }
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_clock_sink_$index -net_name eco_clock_sink_net_$index
+    set net [[$iterm getNet] getName]
+    [$block findNet $net] setSigType CLOCK
+    puts "eco: [$inst getName] moved from an inner tree net to its own buffer, net $net"
+    incr index
+  }
+  puts "eco: $index registers on inner tree nets buffered"
+  return $index
+}
+eco_buffer_inner_clock_sinks
+
 buffer_bare_inputs eco
 eco_electrical_margin $::env(ECO_ELECTRICAL_MARGIN)
+set moved_ties [eco_move_sram_ties fast]
 repair_electrical_by_driver slow
 eco_redrive_parasitics electrical
 slack_line "after slew and capacitance by driver"
@@ -266,7 +320,7 @@ proc eco_insert_shift_hold {file} {
 }
 eco_insert_shift_hold $build/eco_shift_hold.tsv
 slack_line "after the scan-shift hold cells, shift constraints on top"
-legalize_changed $masters_before
+legalize_changed $masters_before $moved_ties
 check_placement -verbose
 
 # Nets whose cells were added, resized or moved lose their wires and are routed again.
@@ -336,8 +390,12 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if {!$violations} break
   remove_fillers
   set masters [master_snapshot]
+  # The diodes' nets are routed again by the repair's own incremental route, which can detour as
+  # the stage's does; the same rule gives them their old guides back (flow/guides.tcl).
+  set guides_round [guide_snapshot]
   repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   legalize_changed $masters
+  restore_guides $guides_round
   route $round
 }
 check_antennas -report_file $reports/route_antennas_eco.txt

@@ -84,8 +84,10 @@ proc eco_redrive_parasitics {tag} {
 #   database at 2.507 ns, 166 at 2.257);
 # - capacitance at the SRAM outputs, whose limit (max_capacitance of the bus in the SRAM's slow
 #   Liberty) OpenSTA does not lower for a set_max_capacitance on the pin (E33: 8 pins over
-#   either way), so those pins are read here from their nets. Other cells' capacitance limits
-#   are far above their nets and keep no margin.
+#   either way), so those pins are read here from their nets;
+# - capacitance at standard-cell outputs, read alike from their nets against each output pin's
+#   max_capacitance in the slow library (0.3 pF for every drive-1 cell): R26 had two register
+#   outputs at 309.5 and 301.3 fF at sign-off.
 proc eco_liberty_number {file pattern} {
   set stream [open $file]
   set text [read $stream]
@@ -96,6 +98,53 @@ proc eco_liberty_number {file pattern} {
   return $value
 }
 set ::eco_sram_output_limit ""
+set ::eco_output_cap_limits {}
+# Each standard cell's output pins with a max_capacitance in the slow library: cell/pin -> pF.
+proc eco_output_cap_limits {file} {
+  set stream [open $file]
+  set limits [dict create]
+  set cell ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+      set cell $name
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+      set pin $name
+    } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell/$pin $value
+    }
+  }
+  close $stream
+  if {[dict size $limits] < 50} {
+    error "eco electrical: only [dict size $limits] output capacitance limits read from $file"
+  }
+  return $limits
+}
+# Standard-cell outputs whose net (pins and wire, extracted) is over the lowered capacitance limit.
+# On R26 two sdfrbpq_1 outputs that the stage had passed at 0.29 pF read 309.5 and 301.3 fF at
+# sign-off against 300, and the stage kept no margin on them.
+proc eco_cell_output_pins {corner} {
+  set pins {}
+  set scene [sta::find_scene $corner]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set key "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $::eco_output_cap_limits $key]} continue
+      set stanet [get_nets -quiet [$net getName]]
+      if {$stanet eq ""} {
+        error "eco electrical: net [$net getName] is not in the timing graph"
+      }
+      if {[$stanet capacitance $scene max] * 1e12 > $::eco_cap_factor * [dict get $::eco_output_cap_limits $key]} {
+        lappend pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
 proc eco_electrical_margin {percent} {
   set factor [expr {1.0 - $percent / 100.0}]
   set cell_lib [lindex $::env(SLOW_LIBS) 0]
@@ -104,6 +153,8 @@ proc eco_electrical_margin {percent} {
   set sram_lib [lsearch -inline $::env(SLOW_LIBS) "*/$::env(SRAM)_*"]
   set cap [eco_liberty_number $sram_lib {bus\(A_DOUT\)[^\}]*max_capacitance\s*:\s*([0-9.]+)}]
   set ::eco_sram_output_limit [expr {$cap * $factor}]
+  set ::eco_cap_factor $factor
+  set ::eco_output_cap_limits [eco_output_cap_limits $cell_lib]
   puts [format "eco electrical: margin %s %%: slew limit %.4f ns (library %.4f), SRAM output capacitance %.4f pF (library %.4f)" \
     $percent [expr {$slew * $factor}] $slew $::eco_sram_output_limit $cap]
 }
@@ -146,7 +197,12 @@ proc eco_violating_pins {corner} {
   }
   set sram [eco_sram_output_pins $corner]
   puts "eco electrical: [llength $sram] SRAM outputs over the lowered capacitance limit"
-  return [lsort -unique [concat $pins $sram]]
+  set cells {}
+  if {[llength $::eco_output_cap_limits]} {
+    set cells [eco_cell_output_pins $corner]
+    puts "eco electrical: [llength $cells] cell outputs over the lowered capacitance limit"
+  }
+  return [lsort -unique [concat $pins $sram $cells]]
 }
 
 proc eco_stronger_master {master load} {
@@ -264,4 +320,55 @@ proc repair_electrical_by_driver {corner} {
     puts "eco electrical: left alone, $reason: $count"
   }
   return [expr {$resized + $buffered}]
+}
+
+# TIE CELLS AT SRAM PINS
+# Repair by driver works at the slow corner and leaves nets that tie cells drive alone, while
+# the SRAM's input limits are tighter at the other corners. On R26 bank 5's A_BM[32], tied high
+# by a cell of its own placed away from the pin, had 0.881 ns of slew at the fast corner against
+# 0.38 ns at sign-off. A tie cell whose only load is an SRAM input over its limit at the given
+# corner moves next to that pin, on the side of the macro that the pin faces; legalization then
+# finds it a site and its net is routed again. Returns the names of the moved cells.
+proc eco_move_sram_ties {corner} {
+  set block [ord::get_db_block]
+  set halo [expr {round(($::env(MACRO_HALO) + 1.0) * [$block getDbUnitsPerMicron])}]
+  set moved {}
+  foreach name [eco_violating_pins $corner] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set macro [$iterm getInst]
+    if {[[$macro getMaster] getName] ne $::env(SRAM) || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} continue
+    set tie [$driver getInst]
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$tie getMaster] getName]]} continue
+    set pbox [$iterm getBBox]
+    set mbox [$macro getBBox]
+    set x [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+    set y [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+    # The macro edge nearest the pin, and a place just outside it past the halo.
+    set edges [list \
+      [list [expr {$x - [$mbox xMin]}] [expr {[$mbox xMin] - $halo - [[$tie getMaster] getWidth]}] $y] \
+      [list [expr {[$mbox xMax] - $x}] [expr {[$mbox xMax] + $halo}] $y] \
+      [list [expr {$y - [$mbox yMin]}] $x [expr {[$mbox yMin] - $halo - [[$tie getMaster] getHeight]}]] \
+      [list [expr {[$mbox yMax] - $y}] $x [expr {[$mbox yMax] + $halo}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance tx ty
+    $tie setLocation $tx $ty
+    $tie setPlacementStatus PLACED
+    lappend moved [$tie getName]
+    puts "eco ties: [$tie getName] moved to [format {(%.2f, %.2f)} [expr {$tx / double([$block getDbUnitsPerMicron])}] [expr {$ty / double([$block getDbUnitsPerMicron])}]] for $name"
+  }
+  puts "eco ties: [llength $moved] tie cells moved to their SRAM pins"
+  return $moved
 }
