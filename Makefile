@@ -30,7 +30,7 @@ export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_TRUNK_DISTAN
 export FINAL_INPUT
 export ROUTE_LAYER_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS ECO_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_ELECTRICAL_MARGIN PYTHON ANTENNA_RATIO_MARGIN GR_ANTENNA_ITERATIONS GR_SLEW_MARGIN GR_CAP_MARGIN ANTENNA_ROUNDS DETAIL_ROUTE_END_ITER FILL_CELLS CLOCK_LAYERS RCX_RULES
 
-.PHONY: function xcheck reset-use all synth floorplan place cts route_global route eco final gds test ci ci-flow clean FORCE
+.PHONY: function xcheck reset-use all synth floorplan place cts route_global route eco eco2 final gds test ci ci-flow clean FORCE
 
 all: gds
 
@@ -41,6 +41,7 @@ cts: $(REPORTS)/cts_summary.txt
 route_global: $(REPORTS)/congestion.txt
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_1_eco.odb
+eco2: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds $(REPORTS)/final.png
 
@@ -86,8 +87,11 @@ $(STAMPS)/route_global: $(BUILD)/3_1_shift_hold.odb FORCE
 $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
 	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_THREADS DETAIL_ROUTE_END_ITER)
 
+ECO_STAMP_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_shift_hold.tcl flow/eco_report.tcl flow/eco_electrical.tcl scripts/spef_redrive.py flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SRAM MACRO_HALO SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ECO_SETUP_SLACK_MARGIN TNS_END_PERCENT ECO_HOLD_SLACK_MARGIN ECO_ELECTRICAL_MARGIN SMP_CLOCK_LAG FILL_CELLS DETAIL_ROUTE_END_ITER ECO_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_shift_hold.tcl flow/eco_report.tcl flow/eco_electrical.tcl scripts/spef_redrive.py flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SRAM MACRO_HALO SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ECO_SETUP_SLACK_MARGIN TNS_END_PERCENT ECO_HOLD_SLACK_MARGIN ECO_ELECTRICAL_MARGIN SMP_CLOCK_LAG FILL_CELLS DETAIL_ROUTE_END_ITER ECO_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS)
+	$(call stamp,$< $(ECO_STAMP_INPUTS))
+$(STAMPS)/eco2: $(BUILD)/5_1_eco.odb FORCE
+	$(call stamp,$< $(ECO_STAMP_INPUTS))
 
 $(STAMPS)/final: $(BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(SRAM_BAND_LIST) $(TIMING) $(RCX_RULES),SRAM FINAL_INPUT)
@@ -154,17 +158,28 @@ $(BUILD)/4_1_route_global.odb: $(STAMPS)/route_global
 $(BUILD)/5_route.odb: $(STAMPS)/route_detail
 	$(call openroad_stage,flow/route_detail.tcl,route_detail,$(ROUTE_THREADS))
 
+# ECO ROUNDS
 # The ECO repairs what is left on extracted parasitics and reroutes the nets it touches. Five
-# sessions: extraction of the routed database, the scan-shift hold list (shift constraints
-# alone), the ECO's plan pass (which nets change), its apply pass (repair and reroute), and
-# extraction of the ECO's database.
+# sessions a round: extraction of the round's input, the scan-shift hold list (shift constraints
+# alone), the plan pass (which nets change), the apply pass (repair and reroute), and extraction
+# of the round's output. A round judges the nets that it routes again on their old wire, so the
+# second round repairs, on the first round's extracted wire, what the first one's reroute left:
+# on R27 the first round read +0.052 ns of setup on the old wire and -0.247 ns extracted after
+# its reroute (record R27). Arguments: the round's folder, its input and output database, and the
+# prefix of its logs.
+define eco_round
+	@mkdir -p $(LOGS) $(BUILD)/scripts $(1)/reports
+	cp flow/eco_extract.tcl flow/eco_shift_hold.tcl flow/eco.tcl flow/eco_report.tcl $(BUILD)/scripts/
+	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(BUILD)/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/$(4)_extract.log
+	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(BUILD)/scripts/eco_shift_hold.tcl 2>&1 | tee $(LOGS)/$(4)_shift_hold.log
+	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PASS=plan openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/$(4)_plan.log
+	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PASS=apply openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/$(4).log
+	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(BUILD)/scripts/eco_report.tcl 2>&1 | tee $(LOGS)/$(4)_report.log
+endef
 $(BUILD)/5_1_eco.odb: $(STAMPS)/eco
-	$(call openroad_stage,flow/eco_extract.tcl,eco_extract)
-	$(call openroad_stage,flow/eco_shift_hold.tcl,eco_shift_hold)
-	cp flow/eco.tcl $(BUILD)/scripts/eco.tcl
-	ECO_PASS=plan openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco_plan.log
-	ECO_PASS=apply openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/eco.log
-	$(call openroad_stage,flow/eco_report.tcl,eco_report)
+	$(call eco_round,$(BUILD),$(BUILD)/5_route.odb,$@,eco)
+$(BUILD)/5_2_eco.odb: $(STAMPS)/eco2
+	$(call eco_round,$(BUILD)/eco2,$(BUILD)/5_1_eco.odb,$@,eco2)
 
 # final.def, final.v, final.lef and the SPEF of each corner come with the database.
 $(BUILD)/final.odb: $(STAMPS)/final

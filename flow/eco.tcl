@@ -1,4 +1,6 @@
-set build $::env(BUILD)
+# ECO_WORK is the round's folder (its parasitics, lists and reports), ECO_INPUT the database the
+# round starts from and ECO_OUTPUT the one it writes (Makefile, section ECO rounds).
+set build $::env(ECO_WORK)
 set reports $build/reports
 
 source flow/libs.tcl
@@ -7,7 +9,7 @@ source flow/port_buffers.tcl
 source flow/driver_buffers.tcl
 source flow/eco_electrical.tcl
 source flow/guides.tcl
-read_db $build/5_route.odb
+read_db $::env(ECO_INPUT)
 source $::env(RC_TCL)
 source flow/clock_wires.tcl
 set ::clock_tree_built 1
@@ -86,7 +88,7 @@ foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 if {![grt::have_routes]} {
-  error "5_route.odb holds no global routes"
+  error "$::env(ECO_INPUT) holds no global routes"
 }
 proc master_snapshot {} {
   set masters [dict create]
@@ -409,4 +411,4 @@ if {![design_is_routed]} {
 # its detailed routes, read -13.318 ns of setup slack, and the database was written after it;
 # that database was lost before it was read again, so whether the figure came from the repair or
 # from extracting in the router's session is not known.
-write_db $build/5_1_eco.odb
+write_db $::env(ECO_OUTPUT)

@@ -1,7 +1,9 @@
-set build $::env(BUILD)
+# ECO_WORK is the round's folder (its parasitics, lists and reports), ECO_INPUT the database the
+# round starts from and ECO_OUTPUT the one it writes (Makefile, section ECO rounds).
+set build $::env(ECO_WORK)
 
 source flow/libs.tcl
-read_db $build/5_route.odb
+read_db $::env(ECO_INPUT)
 source $::env(RC_TCL)
 
 # EXTRACTED PARASITICS

@@ -1,8 +1,10 @@
-set build $::env(BUILD)
+# ECO_WORK is the round's folder (its parasitics, lists and reports), ECO_INPUT the database the
+# round starts from and ECO_OUTPUT the one it writes (Makefile, section ECO rounds).
+set build $::env(ECO_WORK)
 set reports $build/reports
 
 source flow/libs.tcl
-read_db $build/5_1_eco.odb
+read_db $::env(ECO_OUTPUT)
 source $::env(RC_TCL)
 source flow/clock_wires.tcl
 set ::clock_tree_built 1

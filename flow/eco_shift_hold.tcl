@@ -13,11 +13,13 @@
 # the function mode's exceptions hide it (eco_insert_shift_hold in flow/eco.tcl); the others
 # are in reach of that session's own hold repair. Output ports cannot take a cell this way; one
 # that misses stops the stage.
-set build $::env(BUILD)
+# ECO_WORK is the round's folder (its parasitics, lists and reports), ECO_INPUT the database the
+# round starts from and ECO_OUTPUT the one it writes (Makefile, section ECO rounds).
+set build $::env(ECO_WORK)
 set reports $build/reports
 
 source flow/libs.tcl
-read_db $build/5_route.odb
+read_db $::env(ECO_INPUT)
 source $::env(RC_TCL)
 source flow/clock_wires.tcl
 set ::clock_tree_built 1

@@ -170,9 +170,10 @@ ECO_ELECTRICAL_MARGIN  := 10
 ANTENNA_ROUNDS       := 3
 # The database that the final stage starts from: the ECO stage's. Rewritten, the stage took R21
 # from setup -0.916 ns on 165 endpoints to -0.600 ns on 133 at sign-off, with 21 slew pins over
-# instead of 80 and function-mode hold met (R22, records R22 and R23). FINAL_INPUT=5_route makes
-# the routed database final without it.
-FINAL_INPUT         ?= 5_1_eco
+# instead of 80 and function-mode hold met (R22, records R22 and R23). The second ECO round
+# (5_2_eco) repairs on the first round's extracted wire what its reroute left (Makefile, section
+# ECO rounds). FINAL_INPUT=5_1_eco takes the first round's database, 5_route none.
+FINAL_INPUT         ?= 5_2_eco
 
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.
