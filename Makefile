@@ -87,11 +87,12 @@ $(STAMPS)/route_global: $(BUILD)/3_1_shift_hold.odb FORCE
 $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
 	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_THREADS DETAIL_ROUTE_END_ITER)
 
-ECO_STAMP_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_shift_hold.tcl flow/eco_report.tcl flow/eco_electrical.tcl scripts/spef_redrive.py flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES),SRAM MACRO_HALO SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ECO_SETUP_SLACK_MARGIN TNS_END_PERCENT ECO_HOLD_SLACK_MARGIN ECO_ELECTRICAL_MARGIN SMP_CLOCK_LAG FILL_CELLS DETAIL_ROUTE_END_ITER ECO_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS
+ECO_STAMP_FILES := flow/eco.tcl flow/eco_extract.tcl flow/eco_shift_hold.tcl flow/eco_report.tcl flow/eco_electrical.tcl scripts/spef_redrive.py flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES)
+ECO_STAMP_VARS := SRAM MACRO_HALO SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ECO_SETUP_SLACK_MARGIN TNS_END_PERCENT ECO_HOLD_SLACK_MARGIN ECO_ELECTRICAL_MARGIN SMP_CLOCK_LAG FILL_CELLS DETAIL_ROUTE_END_ITER ECO_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< $(ECO_STAMP_INPUTS))
+	$(call stamp,$< $(ECO_STAMP_FILES),$(ECO_STAMP_VARS))
 $(STAMPS)/eco2: $(BUILD)/5_1_eco.odb FORCE
-	$(call stamp,$< $(ECO_STAMP_INPUTS))
+	$(call stamp,$< $(ECO_STAMP_FILES),$(ECO_STAMP_VARS))
 
 $(STAMPS)/final: $(BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$< flow/final.tcl flow/net_names.tcl $(SRAM_BAND_LIST) $(TIMING) $(RCX_RULES),SRAM FINAL_INPUT)
