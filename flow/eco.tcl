@@ -67,7 +67,7 @@ utl::redirectFileEnd
 #   then slew and capacitance by driver once more;
 #   after the first step and after these two the buffered nets' extracted wire is put behind
 #   their buffer (eco_redrive_parasitics), since OpenSTA leaves it on the driver's side;
-# - setup at the slow corner by resizing and pin swaps only (no buffering, no cloning), with
+# - setup at the slow corner by resizing only (no buffering, no cloning, no pin swaps), with
 #   ECO_SETUP_SLACK_MARGIN;
 # - hold at the fast corner in function mode, then in scan shift, with ECO_HOLD_SLACK_MARGIN.
 #   The hold buffers' new nets carry no extracted wire; each stands at its load.
@@ -271,8 +271,12 @@ buffer_weak_drivers $::env(ECO_DRIVER_BUFFER_DELAY) $::env(ECO_DRIVER_BUFFER_LIM
 repair_electrical_by_driver slow
 eco_redrive_parasitics driver
 slack_line "after driver buffers and a second pass by driver"
+# No pin swaps: the extracted parasitics hold a node for each pin, and a swapped input pin finds
+# none on its new net, so the repair judges it without that net's wire. On R28's second round the
+# repair read +0.041 ns with 22 swaps, and _132448_ (nand4_1, its inputs A and D swapped) ended the
+# worst path at -0.254 ns once extracted again, against -0.247 ns before the round (record R28).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 slack_line "after resizing"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 slack_line "after hold repair, func"
