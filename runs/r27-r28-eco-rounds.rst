@@ -68,9 +68,57 @@ that ``make BUILD=build/c28/mbf_tile NUM_THREADS=8 gds`` (from the worktree of b
 the second round, the final stage and the GDS. A clean build at b648d98 runs the first round
 itself; that has not been run.
 
-R28_RESULTS
+Stages, 14:47 to 15:26 on the machine's clock:
+
+* Second round, on the first round's database extracted again (``logs/eco2*.log``,
+  ``eco2/reports``): setup -0.247 ns before it; 5 drivers for slew and capacitance (2 resized,
+  3 buffered), 13 driver buffers, then resizing with 22 pin swaps read +0.041 ns, and 2 hold
+  buffers (+0.020 ns). 109 nets routed again: 4 got their old guides back, all with joins, and
+  28 kept their new guides. Detailed route 112, 3, 0 violations; one antenna round of one net,
+  then none.
+* Measured after the round (``eco_report``, extracted again): setup -0.254 ns, TNS -0.698 ns, on
+  the same endpoint as after R27's round, ``u_memory.u_request_pass.tap_out_of_range[26]_reg``;
+  hold +0.020 ns. The last cell on that path, ``_132448_`` (``nand4_1``), had its inputs A and D
+  swapped by the round's repair (``final.v`` of R27 and R28). The extracted parasitics hold a
+  node for each pin, so a swapped input finds none on its new net and the repair judges it
+  without that net's wire: the +0.041 ns was not real. Flow commit 391ebba turns pin swaps off
+  in the stage's setup repair; it has not been run.
+* Final stage and GDS: ``final.odb``, ``final.gds``, the layout picture
+  ``runs/r28-routed-small.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/mbf_tile.toml --release -D build=/var/cache/mbf_build/c28/mbf_tile -j 11``
+from ``/work/main`` at commit e879eaf, started 15:26 on the machine's clock. Check lines are in
+``runs/r28-signoff.txt``. It ended SIGNOFF FAIL at 15:48: 28 checks passed (LVS, DRC on the 590 release rules, antennas, IR 0.14 % on the worst rail, hold +0.035 ns at the fast corner in both modes, power 171.8 mW, clock-pin slew 135.4 ps), two failed (slack and record: the run record holds R24's setup slack and excepted endpoints), and frozen, rebuilt, levels and faults had nothing to judge. The kit's extra DRC rules were not run (a release of this size) and density was not checked.
+
+* slack fails: setup -0.151 ns at the slow corner in function mode, 2 of 38,099 endpoints, 0.164
+  ns in all (R26: -1.064 ns, 8 endpoints). The worst path runs from
+  ``u_memory.g_bank[2].u_bank.frame_slot[6]_reg`` to
+  ``g_beam[0].g_subaperture[0].g_lane[1].lane_window_data[22]_reg``; its largest step is
+  ``_092314_`` (``nand3_1``) driving 150.6 fF with 2.038 ns of slew and 1.817 ns of delay.
+* electrical passes (19 of 19), so the capacitance margin on cell outputs and the tie cell moved
+  to bank 5's ``A_BM[32]`` took up R26's electrical misses.
+* clocks passes (22 of 22): the registers on inner tree nets, with a buffer of their own, no
+  longer miss the 150 ps clock-pin slew at the typical corner.
+
+Project checks
+--------------
+
+``make -k BUILD=build/c28/mbf_tile NUM_THREADS=4 project-checks`` from the worktree of b648d98:
+clock targets 13 of 14 at the slow corner (the latest ``clk_core`` sink at 2.768 ns against 2.7,
+the pending row; skew 0.453 ns, ``clk_smp`` offset 0.216 ns) and 14 of 14 at the fast one
+(``clk_smp`` offset 0.070 ns); scan shift 8 of 8 chains; floorplan and power sources pass.
 
 What is open
 ------------
 
-R28_OPEN
+* Setup: two endpoints at sign-off, -0.151 ns. Next: the second round again with flow commit
+  391ebba (no pin swaps), from R28's first-round database, then final stage and sign-off. The
+  driver-buffer step passed ``_092314_`` (a ``nand3_1`` with 1.817 ns of delay at sign-off); why
+  it was not over the step's 0.6 ns on the flow's extraction has not been read.
+* The ``clk_smp`` trim again added one buffer with both corners within 0.15 ns of plan; the
+  offset passes (0.216 ns slow).
+* The clean-build path at b648d98 or later (first round run by ``make`` itself) has not been run.
+* The run record is R24's until a layout of the current RTL passes.

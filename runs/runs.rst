@@ -357,6 +357,26 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 0
      - 0 (router); sign-off DRC clean
      - 3,015,992 after detailed route
+   * - R27
+     - f2f87fa
+     - R26's routed database, one ECO round with the detour rule, final stage (flow commit 7ade567, ``build/c27``)
+     - 90,490
+     - -0.247 after the ECO (flow's extraction); +0.052 in the round on the old wire
+     - -1.008 after the ECO
+     - +0.019 func, fast corner, after the ECO
+     - not run (incremental route)
+     - 0 (router)
+     - not read
+   * - R28
+     - f2f87fa
+     - R27's first round, a second ECO round, final stage (flow commit b648d98, ``build/c28``), judged by ``signoff run --release`` (commit e879eaf)
+     - 90,490
+     - -0.254 after the second round (flow's extraction); -0.151 at sign-off
+     - -0.698 after the round; 0.164 in all over 2 endpoints at sign-off
+     - +0.035 func and shift, fast corner, at sign-off
+     - not run (incremental route)
+     - 0 (router); sign-off DRC clean
+     - not read
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -406,3 +426,4 @@ Records
 * R24: the ECO stage's incremental route without the routing stage's reserves, which it had taken on top of the routed wires (E33: the rerouted nets came to 1.78 times their half-perimeter with them and 1.10 without), scan-shift hold from a session with the shift constraints alone, and a 10 % slew and SRAM-output capacitance margin; setup +0.053 ns and hold +0.029 ns at sign-off, no electrical pin over (record R24).
 * R25: the mended RTL from a clean checkout. Clock-tree nets between bank channels cross the SRAM columns on Metal5 with their vertical runs in the channels and route at 1.75 times their bounding box or more (E35, E36), which the tree and its hold repair do not see until global route; hold reads -0.297 ns there and the stage's hold repair, which reroutes after every delay cell, did not converge (record R25); routed alone, or first with their tracks reserved, the same clock nets come within 5 to 60 % of their bounding box and hold reads +0.025 ns before repair (E37 to E39).
 * R26: clock nets routed first in global route; hold before repair +0.026 ns, 57 hold buffers, global route -0.653 ns; detailed route and antenna rounds in 1 h 57 min. The ECO stage's reroute lengthened nets between bank 4's channel and the lanes (0.499 pF on a 401 um span), so sign-off fails setup by 1.064 ns on 8 endpoints, slew on that net, slew at the typical and fast corners on an SRAM mask input driven by a tie cell, and one clock pin's slew; the ``clk_smp`` offset meets its plan at both corners (0.217 and 0.071 ns, record R26).
+* R27 and R28: the ECO stage gives nets that its incremental route detours their old guides back, joined to moved pins (114 nets on R27), moves the tie cell to bank 5's ``A_BM[32]``, buffers the three registers on inner clock-tree nets and keeps a capacitance margin on cell outputs; R28 adds a second round on the first one's extracted wire. Sign-off on R28: electrical and clocks pass, setup -0.151 ns on 2 endpoints (R26: -1.064 ns on 8); the round's pin swaps were judged without the swapped pins' wire (record R28).
