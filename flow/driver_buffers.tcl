@@ -4,7 +4,11 @@
 # there is none, so every attempt ends in RSZ-0075 (makeBufferedNet failed). On R14 it left the
 # worst SRAM address paths at -1.416 ns: logic gates of drive 1 (a221oi_1, nand4_1, nand3_1)
 # driving 67 to 167 fF of routed wire up the bank's channel, at 0.8 to 2.9 ns a stage.
-# This procedure walks the worst path of every endpoint that misses setup at the slow corner.
+# This procedure walks the worst path of every endpoint whose slack at the slow corner lies below
+# $slack_max, the setup margin that the stage's repair works to: a path that meets timing by less
+# than that margin is changed by the round's reroute and can miss once extracted again (R28: the
+# path through _092314_, a nand3_1 driving 149 fF over 520 um, met by 0.042 ns in the second
+# round's input and was not buffered; it missed by 0.151 ns at sign-off, record R28).
 # Where a logic cell that is not a buffer, an inverter, a delay cell or a clock cell takes more
 # than $min_delay ns for its own delay and the wire after it, one buffer is put next to that
 # cell and takes over all of its net's loads, so that the weak cell drives a short wire and the
@@ -23,11 +27,11 @@ proc db_inst_of {name} {
   return $inst
 }
 
-proc buffer_weak_drivers {min_delay limit} {
+proc buffer_weak_drivers {min_delay limit slack_max} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
-  puts "driver buffers: [llength $paths] endpoints miss setup at the slow corner"
+  set paths [find_timing_paths -path_delay max -corner slow -slack_max $slack_max -group_path_count 100000 -endpoint_path_count 1]
+  puts "driver buffers: [llength $paths] endpoints below $slack_max ns of setup slack at the slow corner"
   set chosen [dict create]
   foreach path $paths {
     set points [get_property $path points]

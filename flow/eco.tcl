@@ -63,7 +63,7 @@ utl::redirectFileEnd
 # - slew and capacitance by driver (flow/eco_electrical.tcl): a stronger cell of the same
 #   function, or a buffer at the driver's output pin. repair_design is not run: on R20 it split
 #   routed nets with buffers that it judged without wire (record R20, section The ECO stage on R20);
-# - a buffer after each weak driver still on a path that misses setup (flow/driver_buffers.tcl),
+# - a buffer after each weak driver still on a path below the setup margin (flow/driver_buffers.tcl),
 #   then slew and capacitance by driver once more;
 #   after the first step and after these two the buffered nets' extracted wire is put behind
 #   their buffer (eco_redrive_parasitics), since OpenSTA leaves it on the driver's side;
@@ -267,7 +267,7 @@ set moved_ties [eco_move_sram_ties fast]
 repair_electrical_by_driver slow
 eco_redrive_parasitics electrical
 slack_line "after slew and capacitance by driver"
-buffer_weak_drivers $::env(ECO_DRIVER_BUFFER_DELAY) $::env(ECO_DRIVER_BUFFER_LIMIT)
+buffer_weak_drivers $::env(ECO_DRIVER_BUFFER_DELAY) $::env(ECO_DRIVER_BUFFER_LIMIT) $::env(ECO_SETUP_SLACK_MARGIN)
 repair_electrical_by_driver slow
 eco_redrive_parasitics driver
 slack_line "after driver buffers and a second pass by driver"

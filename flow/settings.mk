@@ -152,8 +152,9 @@ ECO_CONGESTION_ITERATIONS := 10
 # of half-perimeter; with none, to 71,863 um (1.10 times). With the reserves, R23's ECO had taken
 # the buffered net u_memory.g_bank[5].u_bank.read_pair[14] from 0.138 to 0.395 pF.
 ECO_LAYER_ADJUSTMENT := Metal2 0 Metal3 0 Metal4 0 Metal5 0
-# A logic cell on a failing path whose own delay and wire take more than this (ns, slow corner,
-# extracted) gets a buffer after it in the ECO stage; at most ECO_DRIVER_BUFFER_LIMIT of them.
+# A logic cell on a path with less than ECO_SETUP_SLACK_MARGIN of setup slack, whose own delay and
+# wire take more than this (ns, slow corner, extracted), gets a buffer after it in the ECO stage;
+# at most ECO_DRIVER_BUFFER_LIMIT of them.
 ECO_DRIVER_BUFFER_DELAY := 0.6
 ECO_DRIVER_BUFFER_LIMIT := 1000
 # Margins of the ECO stage's setup and hold repair (ns), on parasitics extracted by the flow.
