@@ -87,7 +87,7 @@ $(STAMPS)/route_global: $(BUILD)/3_1_shift_hold.odb FORCE
 $(STAMPS)/route_detail: $(BUILD)/4_1_route_global.odb FORCE
 	$(call stamp,$< flow/route_detail.tcl $(TIMING),SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS FILL_CELLS ROUTE_THREADS DETAIL_ROUTE_END_ITER)
 
-ECO_STAMP_FILES := flow/eco.tcl flow/eco_extract.tcl flow/eco_shift_hold.tcl flow/eco_report.tcl flow/eco_electrical.tcl scripts/spef_redrive.py flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES)
+ECO_STAMP_FILES := flow/eco.tcl flow/eco_extract.tcl flow/eco_shift_hold.tcl flow/eco_report.tcl flow/eco_electrical.tcl scripts/spef_redrive.py flow/repair.tcl flow/port_buffers.tcl flow/driver_buffers.tcl flow/guides.tcl flow/clock_wires.tcl $(TIMING) $(SHIFT_SDC) $(RCX_RULES) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS)
 ECO_STAMP_VARS := SRAM MACRO_HALO SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS ECO_SETUP_SLACK_MARGIN TNS_END_PERCENT ECO_HOLD_SLACK_MARGIN ECO_ELECTRICAL_MARGIN SMP_CLOCK_LAG FILL_CELLS DETAIL_ROUTE_END_ITER ECO_LAYER_ADJUSTMENT ECO_CONGESTION_ITERATIONS ECO_DRIVER_BUFFER_DELAY ECO_DRIVER_BUFFER_LIMIT ANTENNA_RATIO_MARGIN ANTENNA_ROUNDS ROUTE_THREADS
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$< $(ECO_STAMP_FILES),$(ECO_STAMP_VARS))
@@ -168,14 +168,16 @@ $(BUILD)/5_route.odb: $(STAMPS)/route_detail
 # on R27 the first round read +0.052 ns of setup on the old wire and -0.247 ns extracted after
 # its reroute (record R27). Arguments: the round's folder, its input and output database, and the
 # prefix of its logs.
+# Each session of a round reads sign-off's Liberty (flow/settings.mk, ECO_SLOW_LIBS).
+ECO_ENV := SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)"
 define eco_round
 	@mkdir -p $(LOGS) $(BUILD)/scripts $(1)/reports
 	cp flow/eco_extract.tcl flow/eco_shift_hold.tcl flow/eco.tcl flow/eco_report.tcl $(BUILD)/scripts/
-	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(BUILD)/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/$(4)_extract.log
-	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(BUILD)/scripts/eco_shift_hold.tcl 2>&1 | tee $(LOGS)/$(4)_shift_hold.log
-	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PASS=plan openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/$(4)_plan.log
-	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PASS=apply openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/$(4).log
-	ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(BUILD)/scripts/eco_report.tcl 2>&1 | tee $(LOGS)/$(4)_report.log
+	$(ECO_ENV) ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(BUILD)/scripts/eco_extract.tcl 2>&1 | tee $(LOGS)/$(4)_extract.log
+	$(ECO_ENV) ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(BUILD)/scripts/eco_shift_hold.tcl 2>&1 | tee $(LOGS)/$(4)_shift_hold.log
+	$(ECO_ENV) ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PASS=plan openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/$(4)_plan.log
+	$(ECO_ENV) ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_PASS=apply openroad -exit -no_init -threads $(ROUTE_THREADS) $(BUILD)/scripts/eco.tcl 2>&1 | tee $(LOGS)/$(4).log
+	$(ECO_ENV) ECO_WORK=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(BUILD)/scripts/eco_report.tcl 2>&1 | tee $(LOGS)/$(4)_report.log
 endef
 $(BUILD)/5_1_eco.odb: $(STAMPS)/eco
 	$(call eco_round,$(BUILD),$(BUILD)/5_route.odb,$@,eco)

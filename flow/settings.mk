@@ -15,6 +15,17 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # The kit has the SRAM's fast view at -55 C only, against -40 C for the cells.
 FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+# The ECO stage times with the Liberty that sign-off reads: the OpenROAD flow's IHP platform
+# views of the cells (revision 0.1.3) where the other stages read the kit's (revision 0.1.4),
+# and the kit's SRAM views, which are the platform's in content. The two cell revisions differ
+# in their tables and in the input capacitance ranges, which the kit gives (inv_16 pin A, slow:
+# 0.031 to 0.048 pF) and the platform does not (0.042 pF). On R28's final database with
+# sign-off's parasitics, setup at u_memory.u_request_pass.tap_out_of_range[26]_reg read
+# -0.181 ns with the kit's views and -0.013 ns with the platform's, as sign-off read it (E51).
+ECO_SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+ECO_FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 # Wire estimates: the platform's RC figures, scaled per corner by flow/rc.tcl. Extraction in
 # the ECO and final stages takes the kit's nominal OpenRCX model and the same factors.
 PLATFORM_RC := $(PLATFORM)/setRC.tcl
