@@ -68,7 +68,7 @@ utl::redirectFileEnd
 #   after the first step and after these two the buffered nets' extracted wire is put behind
 #   their buffer (eco_redrive_parasitics), since OpenSTA leaves it on the driver's side;
 # - setup at the slow corner by resizing only (no buffering, no cloning, no pin swaps), with
-#   ECO_SETUP_SLACK_MARGIN;
+#   ECO_SETUP_SLACK_MARGIN, then a later clock at a register that resizing left short;
 # - hold at the fast corner in function mode, then in scan shift, with ECO_HOLD_SLACK_MARGIN.
 #   The hold buffers' new nets carry no extracted wire; each stands at its load.
 # Only new and resized cells move: every other placed cell is locked for the legalization.
@@ -278,6 +278,93 @@ slack_line "after driver buffers and a second pass by driver"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 slack_line "after resizing"
+
+# USEFUL SKEW AT FAILING CAPTURES
+# Resizing alone cannot mend a long path of small cells with nothing to size up: on R30's second
+# round u_memory.u_request_pass.tap_out_of_range[26]_reg stayed at -0.065 ns, at the end of a
+# 40-stage chain from the request pass's tap registers of o21ai_1, nand2_1 and nand4_1 cells.
+# Such a register gets its clock later instead, by a buf_2 of its own at its clock pin, one at a
+# time and at most ECO_SKEW_BUFFERS of them, where all of this holds (slow corner for setup, fast
+# for hold, flow's extraction):
+# - its endpoint misses ECO_SETUP_SLACK_MARGIN, and it is a register with a CLK pin;
+# - the paths from its Q meet setup by more than ECO_SKEW_SETUP_ROOM, since they lose what the
+#   capture gains;
+# - every data input meets hold by more than ECO_SKEW_HOLD_ROOM, since hold loses it too;
+# - no port path reaches its D or leaves its Q, since sign-off holds port registers to the mean
+#   clock arrival ('signoff help timing', clocks).
+# Hold repair follows, in function mode and in scan shift. The clock-target check measures the
+# tree with these buffers in it.
+proc eco_pin_slack {pins side corner} {
+  set paths [find_timing_paths -path_delay $side -corner $corner -to $pins -group_path_count 1]
+  if {![llength $paths]} { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+proc eco_from_slack {pin corner} {
+  set paths [find_timing_paths -path_delay max -corner $corner -from $pin -group_path_count 1]
+  if {![llength $paths]} { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+proc eco_skew_captures {margin setup_room hold_room limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set added 0
+  set registers 0
+  foreach end $ends {
+    set pin [get_pins $end]
+    set instance [$pin instance]
+    set name [get_full_name $instance]
+    set clk {}
+    set q {}
+    set data {}
+    foreach other [get_pins -of_objects $instance] {
+      set lib_pin [get_property $other lib_pin_name]
+      if {$lib_pin eq "CLK"} {
+        set clk $other
+      } elseif {$lib_pin eq "Q"} {
+        set q $other
+      } elseif {[get_property $other direction] eq "input"} {
+        lappend data $other
+      }
+    }
+    if {$clk eq "" || $q eq "" || [get_property $pin lib_pin_name] ne "D"} {
+      puts "eco skew: $end is not the D input of a register; left"
+      continue
+    }
+    if {[llength [find_timing_paths -path_delay max -corner slow -from [all_inputs -no_clocks] -to $pin -group_path_count 1]] ||
+        [llength [find_timing_paths -path_delay max -corner slow -from $q -to [all_outputs] -group_path_count 1]]} {
+      puts "eco skew: $name is on a port path; left"
+      continue
+    }
+    set count 0
+    while {$count < $limit} {
+      set setup [eco_pin_slack $pin max slow]
+      set from [eco_from_slack $q slow]
+      set hold [eco_pin_slack $data min fast]
+      puts [format "eco skew: %s setup %.3f, from Q %.3f, hold %.3f ns" $name $setup $from $hold]
+      if {$setup >= $margin || $from <= $setup_room || $hold <= $hold_room} break
+      set inst [sta::sta_to_db_inst $instance]
+      set box [$inst getBBox]
+      set index "${registers}_$count"
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clk \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_skew_$index -net_name eco_skew_net_$index
+      set iterm [$inst findITerm CLK]
+      [$iterm getNet] setSigType CLOCK
+      incr count
+      incr added
+    }
+    if {$count} { incr registers }
+  }
+  puts "eco: $added skew buffers at the clock pins of $registers registers"
+  return $added
+}
+eco_skew_captures $::env(ECO_SETUP_SLACK_MARGIN) $::env(ECO_SKEW_SETUP_ROOM) $::env(ECO_SKEW_HOLD_ROOM) \
+  $::env(ECO_SKEW_BUFFERS)
+slack_line "after skew buffers"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 slack_line "after hold repair, func"
 utl::redirectFileBegin $reports/eco_repaired.txt

@@ -174,6 +174,14 @@ ECO_DRIVER_BUFFER_LIMIT := 1000
 # of hold margin covers what the ECO's new short nets add; setup gets 0.05 ns for the same.
 ECO_SETUP_SLACK_MARGIN := 0.05
 ECO_HOLD_SLACK_MARGIN  := 0.02
+# A register whose setup the ECO's resizing leaves under ECO_SETUP_SLACK_MARGIN gets its clock
+# later by up to ECO_SKEW_BUFFERS buf_2 cells at its clock pin (about 0.1 ns each at the slow
+# corner), where its Q's paths keep more than ECO_SKEW_SETUP_ROOM of setup slack and its inputs
+# more than ECO_SKEW_HOLD_ROOM of hold slack (ns), each before a buffer (flow/eco.tcl, section
+# Useful skew at failing captures).
+ECO_SKEW_BUFFERS    := 3
+ECO_SKEW_SETUP_ROOM := 0.3
+ECO_SKEW_HOLD_ROOM  := 0.15
 # Percent under the libraries' slew limit and the SRAM outputs' capacitance limit to which the
 # ECO stage's electrical repair works (flow/eco_electrical.tcl, MARGIN): on R23 sign-off read
 # pins that the stage had passed up to 3.7 % over in slew and 1.8 % over in capacitance.
