@@ -377,6 +377,36 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - not run (incremental route)
      - 0 (router); sign-off DRC clean
      - not read
+   * - R29
+     - f2f87fa
+     - R27's first round, a second ECO round without pin swaps and with driver buffers below the setup margin (flow commit a046e97, ``build/c29``), kit's Liberty; stopped in the round's detailed route
+     - 90,490
+     - -0.235 in the round after resizing, on the old wire
+     - not read
+     - +0.019 func, fast corner, in the round
+     - not run (incremental route)
+     - not run
+     - not read
+   * - R30
+     - f2f87fa
+     - R27's first round, a second ECO round on sign-off's Liberty (flow commit a50a720, ``build/c30``), final stage, judged by ``signoff run --release`` (commit 4408710)
+     - 90,490
+     - -0.064 after the second round (flow's extraction); +0.009 at sign-off
+     - -0.103 after the round; 0 at sign-off
+     - +0.035 func and shift, fast corner, at sign-off
+     - not run (incremental route)
+     - 0 (router); sign-off DRC clean
+     - 3,023,853 after the final stage
+   * - R31
+     - f2f87fa
+     - as R30, and useful skew at two captures in the second round (flow commit 4408710, ``build/c31``), judged by ``signoff run --release`` (commit 4408710): SIGNOFF PASS
+     - 90,490
+     - +0.064 after the second round (flow's extraction); +0.026 at sign-off
+     - 0
+     - +0.035 func and shift, fast corner, at sign-off
+     - not run (incremental route)
+     - 0 (router); sign-off DRC clean
+     - 3,023,881 after the final stage
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -427,3 +457,4 @@ Records
 * R25: the mended RTL from a clean checkout. Clock-tree nets between bank channels cross the SRAM columns on Metal5 with their vertical runs in the channels and route at 1.75 times their bounding box or more (E35, E36), which the tree and its hold repair do not see until global route; hold reads -0.297 ns there and the stage's hold repair, which reroutes after every delay cell, did not converge (record R25); routed alone, or first with their tracks reserved, the same clock nets come within 5 to 60 % of their bounding box and hold reads +0.025 ns before repair (E37 to E39).
 * R26: clock nets routed first in global route; hold before repair +0.026 ns, 57 hold buffers, global route -0.653 ns; detailed route and antenna rounds in 1 h 57 min. The ECO stage's reroute lengthened nets between bank 4's channel and the lanes (0.499 pF on a 401 um span), so sign-off fails setup by 1.064 ns on 8 endpoints, slew on that net, slew at the typical and fast corners on an SRAM mask input driven by a tie cell, and one clock pin's slew; the ``clk_smp`` offset meets its plan at both corners (0.217 and 0.071 ns, record R26).
 * R27 and R28: the ECO stage gives nets that its incremental route detours their old guides back, joined to moved pins (114 nets on R27), moves the tie cell to bank 5's ``A_BM[32]``, buffers the three registers on inner clock-tree nets and keeps a capacitance margin on cell outputs; R28 adds a second round on the first one's extracted wire. Sign-off on R28: electrical and clocks pass, setup -0.151 ns on 2 endpoints (R26: -1.064 ns on 8); the round's pin swaps were judged without the swapped pins' wire (record R28).
+* R29 to R31: the ECO stage's second round without pin swaps, with driver buffers on every path below the setup margin, on sign-off's Liberty (the platform's cell views; the kit's read R28's paths up to 0.17 ns worse, E51) and with useful skew at captures that resizing leaves short. R30 passed every release check but the record (setup +0.009 ns); R31 ended SIGNOFF PASS with setup +0.026 ns and hold +0.035 ns (record R29 to R31).
