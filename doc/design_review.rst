@@ -51,7 +51,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - The ``clk_smp`` alignment at the transfer registers did not fit the allowed skews.
      - moderate
      - ``clk_smp`` gets its own tree and is delayed at its port so that its mean lands 0.1 ns after the mean of the transfer registers at both corners. The tree stage sets that delay on estimated parasitics, taking back a step that overshoots, and the ECO stage trims it on extracted ones. The transfer registers stay on the ``clk_core`` tree behind the clock gates of the transfer stage, with no branch of their own.
-     - clock target script at both corners (routed run): ``clk_smp`` skew, worst pair and the mean offset within 0.15 ns of plan; all pass on R26 (skew 0.119 and 0.066 ns, worst pair 0.377 and 0.135 ns, offset 0.217 and 0.071 ns)
+     - clock target script at both corners (routed run): ``clk_smp`` skew, worst pair and the mean offset within 0.15 ns of plan; all pass on R31, the signed-off layout of RTL f2f87fa (skew 0.119 and 0.066 ns, worst pair 0.375 and 0.133 ns, offset 0.215 and 0.070 ns)
    * - DR-9
      - The plan quoted SRAM clock-to-data and address setup below the Liberty figures.
      - moderate
@@ -171,4 +171,4 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - The clock-target check never compared the ``clk_smp`` offset with its plan, and the tree's delay loop stopped on the slow corner's estimate alone (R24: -0.014 and -0.030 ns against a plan of +0.10 ns).
      - moderate
      - The check compares the mean offset with its plan at each corner, the tree stage aims at both corners and the ECO stage trims the offset on extracted parasitics (DR-8).
-     - clock target script at both corners (routed run): on R26 the offset is 0.217 ns slow and 0.071 ns fast, within 0.15 ns of plan at both; its failure demonstration fails the offset before the tree (``make clock-targets-fail-demo``)
+     - clock target script at both corners (routed run): on R31 the offset is 0.215 ns slow and 0.070 ns fast, within 0.15 ns of plan at both; its failure demonstration fails the offset before the tree (``make clock-targets-fail-demo``)

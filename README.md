@@ -6,7 +6,7 @@
 
 Run R31's final database: the eight SRAMs stand upright against the north edge in facing pairs, each channel holding its pair's bank logic and opening south onto the lanes, the request pass and the sample capture (implementation plan, section Floorplan).
 
-**Status: signed off at the current RTL, not yet released.** RTL f2f87fa mends two faults of the APB side against `rst_core_n` (design review, cases A-1 and A-2). Run R31 (`build/c31`) takes run R26's routed database (flow commit 130ede4, clock nets routed first in global route) through two ECO rounds: R27's at flow commit 7ade567, which keeps rerouted nets in their old corridor, moves a tie cell to the SRAM pin it drives and gives registers on inner clock-tree nets a buffer of their own, and a second at flow commit 4408710, which times with sign-off's Liberty, resizes without pin swaps, buffers weak drivers on every path below the setup margin and clocks two registers later (records R27 to R31). `signoff run --release` on R31 (`runs/r31-signoff.txt`, commit 4408710): **SIGNOFF PASS**, 30 checks passed, setup +0.026 ns, hold +0.035 ns. No tag is built from it yet. Release 1.1 (tag `v1.1`, run R24, RTL 15eb732) passed `signoff run --release` with SIGNOFF PASS, 30 checks passed (`runs/r24-signoff.txt`), but has both faults (release notes, section Known faults of release 1.1). Release 1.0 (tag `v1.0`, run R23) was not signed off.
+**Status: release 1.2 (tag `v1.2`), signed off at the current RTL.** RTL f2f87fa mends two faults of the APB side against `rst_core_n` (design review, cases A-1 and A-2). Run R31 (`build/c31`) takes run R26's routed database (flow commit 130ede4, clock nets routed first in global route) through two ECO rounds: R27's at flow commit 7ade567, which keeps rerouted nets in their old corridor, moves a tie cell to the SRAM pin it drives and gives registers on inner clock-tree nets a buffer of their own, and a second at flow commit 4408710, which times with sign-off's Liberty, resizes without pin swaps, buffers weak drivers on every path below the setup margin and clocks two registers later (records R27 to R31). `signoff run --release` on R31 (`runs/r31-signoff.txt`, commit 4408710): **SIGNOFF PASS**, 30 checks passed, setup +0.026 ns, hold +0.035 ns; its views, skew schedule and integration-note figures come from R31 (release notes, section Release 1.2). Release 1.1 (tag `v1.1`, run R24, RTL 15eb732) passed `signoff run --release` with SIGNOFF PASS, 30 checks passed (`runs/r24-signoff.txt`), but has both faults (release notes, section Known faults of release 1.1). Release 1.0 (tag `v1.0`, run R23) was not signed off.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ Closed:
 * The floorplan keeps every bank's logic in its own channel. Global routing converges on it with no overflow, and detailed routing and the antenna rounds end with no violation (R20, R21, R24).
 * Release sign-off passes on R31, the current RTL (SIGNOFF PASS, 30 checks; setup +0.026 ns, hold +0.035 ns, slew, capacitance and fanout met at every corner, LVS and DRC clean), and on R24 (release 1.1).
 * The ECO stage repairs on extracted parasitics. Its incremental route takes no layer reserves on top of the routed wires (E33), scan-shift hold comes from a session with the shift constraints alone, and slew and capacitance (SRAM and cell outputs) are repaired to 10 % under their limits. A net that its incremental route sends on a detour gets its old guides back, joined to pins that moved (on R27 114 nets, against R26's `_026052_` at 2,394 um over a 401 um span); a tie cell moves to the SRAM pin it drives when that pin misses its fast-corner slew limit; a register on an inner clock-tree net gets a buffer of its own. A second round repairs on the first round's extracted wire. The stage times with sign-off's Liberty, resizes without pin swaps (which it judged without the swapped pins' wire), buffers weak drivers on every path below its setup margin, and clocks a register later by up to three buffers where resizing leaves it short and its own paths have room. Setup at sign-off went from -1.064 ns (R26) through -0.151 ns (R28) to +0.026 ns (R31; records R27 to R31).
-* The hand-off views (`make views`) carry one standalone SDC for each mode and corner, which gives the project SDC's port slacks exactly (0.0 ps on R24's views), and every view reads back.
+* The hand-off views (`make views`) carry one standalone SDC for each mode and corner, which gives the project SDC's port slacks exactly (0.0 ps on R31's views), and every view reads back.
 * The plan corrects the planned size to the measured 90,738 cells, and the specification's limits with the frozen outline are in `signoff/`.
 
 Open:
@@ -57,10 +57,10 @@ Open:
 * The tree stage's `clk_smp` delay steps range from 0.02 to 0.26 ns at the slow corner. A step that leaves the worse corner farther from the plan is now taken back (on R26 the twelfth, which went from 0.083 ns short to 0.178 ns past), and the ECO stage can add delay but not take it away.
 
 * clk_core insertion 2.768 ns against 2.7 at the slow corner on R31 (R28 2.768, R26 2.765, R14 2.756, R21 2.781, R23 2.783, R24 2.782). It comes from the SRAM lead of 0.9 ns over the register mean and the spread of the register tree, and only a new tree and route can change it (`signoff/pending`).
-* The whole sign-off run without `--release` on R24 passed every check but DRC; its DRC with the kit's extra rules (862 in all, which passed on R23) had not ended when it was stopped, so it has no verdict (`runs/r24-signoff.txt`).
+* The whole sign-off run without `--release` was not run on R31. On R24 it passed every check but DRC; its DRC with the kit's extra rules (862 in all, which passed on R23) had not ended when it was stopped, so it has no verdict (`runs/r24-signoff.txt`).
 * `make signoff` from a clean checkout was not run. The stages to GDS took about 12 hours over several sessions (R20 to R24), and a whole sign-off run with the extra DRC rules over 2 hours.
-* Some margins were thin at R24's sign-off: one net at 300 fF against 300 and an SRAM data input at 0.576 ns of slew against 0.595 (slow corner), and setup +0.053 ns.
-* The views' SPEF (release 1.1, R24) is the flow's own extraction, on which setup reads -0.013 ns at the slow corner (sign-off's extraction +0.053 ns).
+* Some margins are thin at R31's sign-off: bank 7's SRAM data input `A_DIN[56]` at 0.5932 ns of slew against 0.5952 (slow corner), and setup +0.026 ns.
+* The views' SPEF (release 1.2, R31) is the flow's own extraction, and their timing uses the kit's Liberty; with them the read-back reads setup -0.108 ns at the slow corner (sign-off +0.026 ns) and hold +0.019 ns at the fast corner (sign-off +0.035 ns), so a flat analysis with the delivered views sees a setup miss that sign-off does not.
 * Four mutants survive, each with a written argument that no port shows it (record and earlier notes).
 
 ## Tools
