@@ -87,7 +87,13 @@ proc eco_redrive_parasitics {tag} {
 #   either way), so those pins are read here from their nets;
 # - capacitance at standard-cell outputs, read alike from their nets against each output pin's
 #   max_capacitance in the slow library (0.3 pF for every drive-1 cell): R26 had two register
-#   outputs at 309.5 and 301.3 fF at sign-off.
+#   outputs at 309.5 and 301.3 fF at sign-off;
+# - slew at SRAM inputs, whose own max_transition in the SRAM's Liberty (0.5952 ns at the slow
+#   corner and 0.38 ns at the fast one on the data, address, mask, enable and clock pins, 1 ns on
+#   A_DLY and A_BIST_EN) lies under the design limit above. OpenSTA takes the lower of a pin's
+#   and the design's limit, so report_check_types judges these pins at the library's own figure
+#   with no margin; they are read here from their slew at the corner against each pin's own
+#   limit lowered by the margin (eco_sram_input_pins).
 proc eco_liberty_number {file pattern} {
   set stream [open $file]
   set text [read $stream]
@@ -99,6 +105,35 @@ proc eco_liberty_number {file pattern} {
 }
 set ::eco_sram_output_limit ""
 set ::eco_output_cap_limits {}
+set ::eco_sram_input_limits [dict create]
+# Each SRAM input's max_transition in one corner's SRAM Liberty: pin or bus name -> ns. A limit
+# belongs to the last pin or bus group opened before it, so a bus's limit, written after its
+# member pins, goes to the bus name.
+proc eco_sram_input_limits {file} {
+  set stream [open $file]
+  set limits [dict create]
+  set name ""
+  set input 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([A-Za-z0-9_]+)} $line -> kind base]} {
+      if {$base ne $name} {
+        set name $base
+        set input 0
+      }
+    } elseif {[regexp {^\s*direction\s*:\s*([a-z]+)} $line -> direction]} {
+      set input [expr {$direction eq "input"}]
+    } elseif {$name ne "" && $input && [regexp {^\s*max_transition\s*:\s*"?([0-9.eE+-]+)"?} $line -> value]} {
+      dict set limits $name $value
+    }
+  }
+  close $stream
+  foreach base {A_DIN A_ADDR A_BM A_WEN A_REN A_MEN} {
+    if {![dict exists $limits $base]} {
+      error "eco electrical: no max_transition for SRAM input $base in $file"
+    }
+  }
+  return $limits
+}
 # Each standard cell's output pins with a max_capacitance in the slow library: cell/pin -> pF.
 proc eco_output_cap_limits {file} {
   set stream [open $file]
@@ -157,6 +192,54 @@ proc eco_electrical_margin {percent} {
   set ::eco_output_cap_limits [eco_output_cap_limits $cell_lib]
   puts [format "eco electrical: margin %s %%: slew limit %.4f ns (library %.4f), SRAM output capacitance %.4f pF (library %.4f)" \
     $percent [expr {$slew * $factor}] $slew $::eco_sram_output_limit $cap]
+  foreach {corner libs} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] {
+    set file [lsearch -inline $libs "*/$::env(SRAM)_*"]
+    if {$file eq ""} {
+      error "eco electrical: no $::env(SRAM) Liberty among the $corner libraries"
+    }
+    dict set ::eco_sram_input_limits $corner [eco_sram_input_limits $file]
+    set text {}
+    dict for {base value} [dict get $::eco_sram_input_limits $corner] {
+      lappend text "$base [format %.4f [expr {$value * $factor}]]"
+    }
+    puts "eco electrical: SRAM input slew limits at the $corner corner with the margin, ns: [join $text {, }]"
+  }
+}
+# SRAM input pins on signal nets whose slew at the corner (the larger of rise and fall, on the
+# parasitics read) is over the pin's own max_transition lowered by the margin.
+proc eco_sram_input_pins {corner} {
+  if {![dict exists $::eco_sram_input_limits $corner]} {
+    return {}
+  }
+  set limits [dict get $::eco_sram_input_limits $corner]
+  set scene [sta::find_scene $corner]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $::env(SRAM)"] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    set dbnet [[sta::sta_to_db_pin $pin] getNet]
+    if {$dbnet eq "NULL" || $dbnet eq "" || [$dbnet getSigType] ne "SIGNAL"} continue
+    if {![regexp {/([A-Za-z0-9_]+)(\[[0-9]+\])?$} $name -> base]} {
+      error "eco electrical: SRAM pin name $name not read"
+    }
+    if {![dict exists $limits $base]} {
+      error "eco electrical: SRAM input $name has no max_transition in the $corner Liberty"
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set worst 0.0
+    foreach rf {rise fall} {
+      set value [string trim [$vertex slew_scenes_string $rf [list $scene] max 0 5]]
+      if {![string is double -strict $value]} {
+        error "eco electrical: slew '$value' at $name ($corner) not read"
+      }
+      set worst [expr {max($worst, $value)}]
+    }
+    if {$worst > $::eco_cap_factor * [dict get $limits $base]} {
+      lappend pins $name
+      puts [format "eco electrical: %s slew %.4f ns at the %s corner, limit %.4f with the margin" \
+        $name $worst $corner [expr {$::eco_cap_factor * [dict get $limits $base]}]]
+    }
+  }
+  return $pins
 }
 # SRAM output pins whose net (pins and wire, extracted) is over the lowered limit.
 proc eco_sram_output_pins {corner} {
@@ -197,6 +280,9 @@ proc eco_violating_pins {corner} {
   }
   set sram [eco_sram_output_pins $corner]
   puts "eco electrical: [llength $sram] SRAM outputs over the lowered capacitance limit"
+  set sram_inputs [eco_sram_input_pins $corner]
+  puts "eco electrical: [llength $sram_inputs] SRAM inputs over their lowered slew limit at the $corner corner"
+  set sram [concat $sram $sram_inputs]
   set cells {}
   if {[llength $::eco_output_cap_limits]} {
     set cells [eco_cell_output_pins $corner]

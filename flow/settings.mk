@@ -182,9 +182,10 @@ ECO_HOLD_SLACK_MARGIN  := 0.02
 ECO_SKEW_BUFFERS    := 3
 ECO_SKEW_SETUP_ROOM := 0.3
 ECO_SKEW_HOLD_ROOM  := 0.15
-# Percent under the libraries' slew limit and the SRAM outputs' capacitance limit to which the
-# ECO stage's electrical repair works (flow/eco_electrical.tcl, MARGIN): on R23 sign-off read
-# pins that the stage had passed up to 3.7 % over in slew and 1.8 % over in capacitance.
+# Percent under the libraries' limits to which the ECO stage's electrical repair works: the cells'
+# default slew limit, each SRAM input's own slew limit, the SRAM outputs' and the cell outputs'
+# capacitance limits (flow/eco_electrical.tcl, MARGIN): on R23 sign-off read pins that the stage
+# had passed up to 3.7 % over in slew and 1.8 % over in capacitance.
 ECO_ELECTRICAL_MARGIN  := 10
 # Rounds of diode repair and rerouting after the first detailed route.
 ANTENNA_ROUNDS       := 3
