@@ -18,7 +18,7 @@ The release database is run R31 (RTL f2f87fa), in ``build/c31/mbf_tile``:
 * clock tree, global route (clock nets first) and detailed route from run R26 (flow commit 130ede4), to zero router violations and no antenna net;
 * the first ECO round of run R27 (flow commit 7ade567), and the second ECO round and the final stage at flow commit 4408710 (records R27 to R31). The second round times with sign-off's Liberty, resizes without pin swaps, buffers weak drivers on paths below its setup margin and clocks two registers later by ``buf_2`` cells at their clock pins.
 
-The stage databases were copied into R31's build folder with their stamps, and the first round's stamp was rewritten for the ECO scripts of 4408710, so that make ran only the second round, the final stage and the GDS. ``make gds`` from a clean checkout at 4408710 runs both rounds with the current rules; that has not been run.
+The stage databases were copied into R31's build folder with their stamps, and the first round's stamp was rewritten for the ECO scripts of 4408710, so that make ran only the second round, the final stage and the GDS. A build of the tagged commit from a clean checkout runs both rounds with 4408710's rules and does not give R31: ``make signoff`` on such a build, on two other machines, read bank 7's SRAM input ``A_DIN[56]`` at 0.5971 ns of slew at the slow corner against its limit of 0.5952 ns (not repeated here). The ECO stage of those rules held SRAM inputs to their own slew limit with no margin; later flow commits hold them 10 % under it, and run R32, built from a clean checkout with them, passes the release sign-off with every SRAM input at 0.4836 ns of slew or less at the slow corner (record R32). R32 is not tagged as a release.
 
 Release 1.2 sign-off
 --------------------

@@ -407,6 +407,16 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - not run (incremental route)
      - 0 (router); sign-off DRC clean
      - 3,023,881 after the final stage
+   * - R32
+     - f2f87fa
+     - every stage from a clean checkout: up to detailed route at flow commit 7c734fb, both ECO rounds with SRAM inputs held under their own slew limit less the margin, final stage and GDS at flow commit 668a2d3 (``build/c32``), judged by ``signoff run --release`` (commit bdd0ea1): SIGNOFF PASS
+     - 90,490
+     - +0.054 after the second round (flow's extraction); +0.015 at sign-off
+     - 0
+     - +0.006 shift, +0.019 func, fast corner, at sign-off
+     - 0 (global route)
+     - 0 (router); sign-off DRC clean
+     - 3,021,997 after the final stage
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):
 
@@ -458,3 +468,4 @@ Records
 * R26: clock nets routed first in global route; hold before repair +0.026 ns, 57 hold buffers, global route -0.653 ns; detailed route and antenna rounds in 1 h 57 min. The ECO stage's reroute lengthened nets between bank 4's channel and the lanes (0.499 pF on a 401 um span), so sign-off fails setup by 1.064 ns on 8 endpoints, slew on that net, slew at the typical and fast corners on an SRAM mask input driven by a tie cell, and one clock pin's slew; the ``clk_smp`` offset meets its plan at both corners (0.217 and 0.071 ns, record R26).
 * R27 and R28: the ECO stage gives nets that its incremental route detours their old guides back, joined to moved pins (114 nets on R27), moves the tie cell to bank 5's ``A_BM[32]``, buffers the three registers on inner clock-tree nets and keeps a capacitance margin on cell outputs; R28 adds a second round on the first one's extracted wire. Sign-off on R28: electrical and clocks pass, setup -0.151 ns on 2 endpoints (R26: -1.064 ns on 8); the round's pin swaps were judged without the swapped pins' wire (record R28).
 * R29 to R31: the ECO stage's second round without pin swaps, with driver buffers on every path below the setup margin, on sign-off's Liberty (the platform's cell views; the kit's read R28's paths up to 0.17 ns worse, E51) and with useful skew at captures that resizing leaves short. R30 passed every release check but the record (setup +0.009 ns); R31 ended SIGNOFF PASS with setup +0.026 ns and hold +0.035 ns (record R29 to R31).
+* R32: every stage from a clean checkout, both ECO rounds with the current rules. The ECO stage now holds each SRAM input to its own Liberty slew limit less the 10 % margin; before, OpenSTA judged those pins at the library's figure (0.5952 ns at the slow corner) under a design-wide margin that did not reach them, and ``make signoff`` on a clean checkout of 7c734fb, on two other machines, read bank 7's ``A_DIN[56]`` at 0.5971 ns. On R32 the worst SRAM input slew at sign-off is 0.4836 ns at the slow corner; setup +0.015 ns, hold +0.006 ns (record R32).
