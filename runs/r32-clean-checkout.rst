@@ -97,9 +97,11 @@ are in ``runs/r32-signoff.txt``.
   not checked); routing and antennas clean.
 
 A whole run without ``--release`` (``-j 6``) started beside the release run was stopped at
-02:53, before any verdict, when the two together left 6 GB of memory free. ``signoff run --only
-drc`` (the kit's extra rules included) was started alone after the release run; its result, if
-any, is in the run table.
+02:53, before any verdict, when the two together left 6 GB of memory free. ``signoff run
+signoff/mbf_tile.toml --only drc -D build=/var/cache/mbf_build/c32/mbf_tile -j 8`` (same
+checkout, about 03:02 to 03:58, alone), which without ``--release`` runs the kit's extra rules
+too, passed: 862 KLayout rules, no marker, the GDS equal to the database (density not checked;
+``runs/r32-signoff.txt``).
 
 Project checks (``make -k BUILD=build/c32/mbf_tile NUM_THREADS=4 project-checks``, same
 checkout): the clock-target check misses one target at the slow corner, the ``clk_core``

@@ -415,7 +415,7 @@ Each row is one run of the project's flow on the full-size tile (eight SRAMs, ``
      - 0
      - +0.006 shift, +0.019 func, fast corner, at sign-off
      - 0 (global route)
-     - 0 (router); sign-off DRC clean
+     - 0 (router); sign-off DRC clean, 590 release rules and 862 with the kit's extra rules
      - 3,021,997 after the final stage
 
 Synthesis size by ``LANES`` (same script, ``LANES`` given to ``flow/synth.tcl`` through the environment, RTL commit 7aef476):

@@ -42,7 +42,7 @@ Closed:
 
 * The global-route stage routes the clock nets first and the other nets round them, one track reserved per clock wire (`flow/clock_first.tcl`). On R25's database the clock nets then keep the length they have when routed alone, and hold before repair reads +0.025 ns against -0.297 ns (E37 to E39, record R25); R26's global route needed 57 hold buffers and ended with hold +0.050 ns (record R26).
 * The floorplan keeps every bank's logic in its own channel. Global routing converges on it with no overflow, and detailed routing and the antenna rounds end with no violation (R20, R21, R24).
-* Release sign-off passes on R32, built from a clean checkout at the current RTL (SIGNOFF PASS, 30 checks; setup +0.015 ns, hold +0.006 ns, slew, capacitance and fanout met at every corner, LVS and DRC clean), on R31 (release 1.2) and on R24 (release 1.1).
+* Release sign-off passes on R32, built from a clean checkout at the current RTL (SIGNOFF PASS, 30 checks; setup +0.015 ns, hold +0.006 ns, slew, capacitance and fanout met at every corner, LVS and DRC clean; DRC with the kit's extra rules, 862 in all, clean too), on R31 (release 1.2) and on R24 (release 1.1).
 * The ECO stage holds every SRAM input under its own Liberty slew limit (0.5952 ns at the slow corner, 0.38 ns at the fast one) less the 10 % margin, as well as under the cells' default limit. On R32 the worst SRAM input at sign-off is bank 3's `A_DIN[13]` at 0.4836 ns against 0.5952 ns (record R32).
 * The ECO stage repairs on extracted parasitics. Its incremental route takes no layer reserves on top of the routed wires (E33), scan-shift hold comes from a session with the shift constraints alone, and slew (at SRAM inputs against each pin's own limit) and capacitance (SRAM and cell outputs) are repaired to 10 % under their limits. A net that its incremental route sends on a detour gets its old guides back, joined to pins that moved (on R27 114 nets, against R26's `_026052_` at 2,394 um over a 401 um span); a tie cell moves to the SRAM pin it drives when that pin misses its fast-corner slew limit; a register on an inner clock-tree net gets a buffer of its own. A second round repairs on the first round's extracted wire. The stage times with sign-off's Liberty, resizes without pin swaps (which it judged without the swapped pins' wire), buffers weak drivers on every path below its setup margin, and clocks a register later by up to three buffers where resizing leaves it short and its own paths have room. Setup at sign-off went from -1.064 ns (R26) through -0.151 ns (R28) to +0.026 ns (R31; records R27 to R31), and is +0.015 ns on R32, whose two rounds both ran with the current rules (record R32).
 * The hand-off views (`make views`) carry one standalone SDC for each mode and corner, which gives the project SDC's port slacks exactly (0.0 ps on R31's views), and every view reads back.
@@ -53,7 +53,7 @@ Open:
 * Margins are thin at R32's sign-off: setup +0.015 ns (`lane_window_data[55]`, from bank 6's `frame_slot[7]`, the same path as on R31 at +0.026 ns) and hold +0.006 ns in scan shift at the fast corner (`staging_element_enable[23]_reg` to `u_commit.capture_element_enable[23]_reg`); clock-pin slew 143.7 ps against 150. The flow's extraction reads the worst setup paths 0.04 to 0.07 ns worse than sign-off's (record R31; R32: +0.054 ns after the second round, +0.015 ns at sign-off).
 * No release is tagged on R32. The release notes, the integration notes' figures, the hand-off views (`make views`) and the skew schedule are release 1.2's, from R31, and were not built from R32; R32's port clock arrivals at the slow corner (clk_core 2.321 ns, clk_smp 2.491 ns, pclk 1.423 ns, sign-off's figures) differ from R31's by up to 0.026 ns.
 * Release 1.2's database (R31) is not what a clean checkout of its commit builds: R31's first ECO round is R27's, run at flow commit 7ade567 with its stamp rewritten. A build of 7c734fb from a clean checkout misses the slew limit at bank 7's `A_DIN[56]` (0.5971 ns against 0.5952 at the slow corner in both modes, from `make signoff` on a clean checkout of 7c734fb on two other machines, not repeated here; record R32).
-* `make signoff` from a clean checkout has not completed here. On R32 the stages to GDS (about 3.5 hours, 22:51 to 02:25 on the machine's clock), `signoff run --release` and `make -k project-checks` ran; the whole sign-off run without `--release`, which `make signoff` starts, was stopped before a verdict to leave memory for the release run (record R32), so the kit's extra DRC rules (862 in all, which passed on R23) have no verdict on R32 or R31.
+* `make signoff` from a clean checkout has not been run here as one command. On R32 the stages to GDS (about 3.5 hours, 22:51 to 02:25 on the machine's clock), `signoff run --release` (SIGNOFF PASS), `signoff run --only drc` with the kit's extra rules (862 rules, no marker, 56 minutes) and `make -k project-checks` (the pending clock-target miss only) ran one after another; a whole sign-off run without `--release`, which `make signoff` starts, was stopped before a verdict to leave memory for the release run (record R32). Density was not checked.
 * The flow's stages before the ECO time with the kit's cell Liberty (revision 0.1.4) and sign-off, and the ECO stage, with the IHP platform's (revision 0.1.3), which gives no input-capacitance ranges. On the kit's views R28's layout read up to 0.17 ns worse than sign-off (E51, record R29 to R31). The hand-off timing views are built with the kit's. Which revision is nearer the silicon is not known here.
 * The useful-skew buffers of the ECO stage (four `buf_2` on R31 and on R32) are counted by the clock-target check among the unscheduled sinks, and the generated skew schedule does not list them.
 * The ECO stage's `clk_smp` trim added one buffer on R26, R27 and R32 although both corners were already within 0.15 ns of plan (R32: 0.043 ns slow and 0.089 ns fast short); R32's final offset is 0.200 ns slow (within its tolerance). It stops only when either corner is within 0.04 ns.
